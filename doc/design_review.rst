@@ -1,0 +1,152 @@
+Fonyod-DSC design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later by
+reading the plan against the requirements. Each finding below was worked as a concrete case, and the plan or the specification was
+changed. The last column names the bench run (``+test=NAME`` of the top-level testbench) or the layout run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The reorder sends the bottom line of block row r before the top line of row r + 1, so the frame's last line would leave
+       only with the next frame, or never. After reset, block row 0 would send an uninitialized line or wait for ever on the
+       write-back interlock.
+     - Block row 0 sends no previous line. After the last block row its bottom line is sent at once, and the next frame's row 0
+       writes the line buffer only after that. Reset marks the old line as read.
+     - bench ``frames``: each frame's last line leaves before the next frame's first, and no unknown pixel is valid
+   * - R2
+     - high
+     - ``rx_sof`` on its own synchronizer arrives 2 to 3 core cycles after its word, while up to 7 older words are in the FIFO, so
+       the chunk alternation restarts early and padding is read as data of the next frame.
+     - FIFO entries are 129 bits with ``rx_sof``. The splitter records each slice's first rate-buffer address per frame, and the
+       engine starts each frame there, skipping padding.
+     - bench ``chunks`` (slice data ending inside a chunk) and ``sof``
+   * - R3
+     - high
+     - Lanes held not ready fill both rate buffers, then a link reset empties only the FIFO. The new frame has no room in the rate
+       buffer and the engine waits for data it cannot get.
+     - The splitter waits for ``rx_sof``. A link reset empties the rate buffers and the start queues, and the engine completes its
+       current frame as an underrun.
+     - bench ``link_reset``: link reset with both rate buffers full, then a new frame decoded bit-exact
+   * - R4
+     - high
+     - ``pixN_ready`` sampled into a flop makes the lane act a cycle late, so a pixel is dropped and the next one sent twice.
+     - ``pixN_ready`` drives the load enable of the lane's output register. A second entry ahead of it lets the pipeline use a
+       registered copy.
+     - bench ``ready``: ready toggled every cycle and in random bursts, every pixel compared with the model
+   * - R5
+     - high
+     - A core reset alone clears only the FIFO read pointer, so the core reads stale entries and the link side sees a two-bit Gray
+       jump. A link reset has the mirror fault.
+     - Either reset clears both pointer sets through a reset chain in each domain, and each side stays blocked until the other is
+       out of reset. The splitter then waits for ``rx_sof``.
+     - bench ``core_reset`` and ``link_reset``: reset alone in mid-traffic, next frame bit-exact, first access in the cycle after
+       release
+   * - R6
+     - medium
+     - With the core reset released before the display PLL runs, an APB request is never acknowledged and ``apb_ready`` stays low,
+       which stops the system bus.
+     - The bus side sees the core as ready only through the core reset synchronizer's output crossed back. An access that is not
+       acknowledged within 16 ``apb_clk`` cycles ends with ``apb_slverr``.
+     - bench ``apb``: register access with ``core_clk`` stopped, then normal access once it runs
+   * - R7
+     - medium
+     - Three components request a word in the same cycle during a burst of long codes. With one SRAM access per cycle and read
+       latency, the third stalls about one cycle in five, more than the 8.7% throughput margin.
+     - A 128-bit landing register per component lets it request one word ahead (below 256 bits held). The encoder model uses the
+       same rule.
+     - bench ``burst`` (longest codes on all three components without a stall) and ``workload`` (throughput figure)
+   * - R8
+     - high
+     - The late ``recon_loop`` offset on the sinks farthest from the root would take the insertion delay above 350 ps.
+     - 290 ps budget for the common ``core_clk`` arrival at SS. Borrowing is moved to the SRAM side (``lb_sram`` -100 ps,
+       ``recon_loop`` +20 ps).
+     - own insertion-delay script on the routed database at SS and FF, and the skew plan table (not yet run)
+   * - R9
+     - high
+     - The pointer loop as first drawn (scan flop, select buffering, 256:32 select, header mux, 32-bit leading-one detector, add,
+       stall mux) is about 823 ps against 814 ps available.
+     - The window is kept aligned in its own register and shifted by the decoded length each cycle. It is refilled through selects
+       driven by registered counts, in parallel with the detector.
+     - placed timing at SS with scan, OCV and uncertainty, worst loop paths in the run records
+   * - R10
+     - medium
+     - With both macros of a line-buffer wall in one orientation their read-data pins are 84 um apart, and the line-buffer to clip
+       path misses by 8 to 38 ps.
+     - The two macros of each wall are mirrored about their junction, so the read-data groups meet at mid-height with the
+       predictor there.
+     - floorplan check script (macro orientation) and placed timing of the line-buffer path
+   * - R11
+     - medium
+     - The rate-buffer pair and its decoders draw about 2 W/mm2, which gives 3.2 to 4.1% static drop against the 3% limit.
+     - M8 and M9 are widened over the rate-buffer pair and the walls. The first IR run from the placed database looks at that
+       cluster.
+     - ``signoff`` IR drop with sources at the bump pitch (not yet run)
+
+Second review
+-------------
+
+These cases were found by reading the plan. Each held for the plan and was settled in the specification and the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - A link bit error makes an engine finish its frame with some 400 words of its slice still to come. Nothing reads them, the
+       rate buffer fills, the splitter and the FIFO stop, and the next ``rx_sof`` never arrives, so both lanes stay dead.
+     - After its last block, and while no next start is queued, the engine keeps its read address at the write address, so
+       surplus words are dropped as they arrive.
+     - bench ``corrupt``, with more than 256 surplus words
+   * - S2
+     - high
+     - A normal ``rx_sof`` cannot be told from one in mid-frame. Aborting on it drops the tail of a frame whose rate buffers were
+       still full, and never aborting lets a truncated frame decode into the next one.
+     - Each frame's start address is queued (four per slice). The engine reads up to the next start and never flushes on
+       ``rx_sof``. Only when a window then cannot be filled does the frame end as an underrun.
+     - bench ``sof``
+   * - S3
+     - high
+     - The link reset asserts asynchronously into core registers that keep running, so some pointer and count bits clear at an
+       edge while others do not. The block buffer can be left inconsistent.
+     - The core-side chain of the link reset passes through two more flops without reset, and only their output is used, so the
+       core sees the reset at a clock edge.
+     - bench ``link_reset`` (function) and the ``signoff`` crossings check (structure). Simulation cannot show metastability
+   * - S4
+     - medium
+     - The plan gave two request rules for the mux words (funnel below 128 bits, or funnel and landing register below 256 bits).
+       They give different word orders from the seventh word on.
+     - One rule for encoder and decoder: a component requests while it holds fewer than 256 bits, counting requested words, in
+       rounds in component order before every step.
+     - bench ``burst`` (the specification's worked example) and every bit-exact run
+   * - S5
+     - high
+     - A frame aborted in the middle of a block row leaves the output sequencer waiting for pixels that never come, so the next
+       frame cannot write the line buffer and the engine hangs.
+     - A frame that runs out of data is completed: the rest of the block and every later block are decoded with zero levels in DC
+       mode, so every frame has all its lines. A link reset ends the current frame in the same way.
+     - bench ``sof`` and ``corrupt`` (all lines of a truncated frame, then the next frame's line 0)
+   * - S6
+     - medium
+     - With ``core_clk`` stopped, a write that times out can still take effect when the clock restarts, although the host got
+       ``apb_slverr``.
+     - Specified: a timed-out write keeps its address and data until the handshake returns to zero, and may take effect at most
+       once, before any later access.
+     - bench ``apb``

@@ -1,0 +1,448 @@
+Fonyod-DSC specification
+========================
+
+Fonyod-DSC decodes the compressed display stream of a 4K 240 Hz HDR panel inside the timing controller. A 128-bit stream arrives
+on the receiver's clock, crosses into the core clock through an asynchronous FIFO and is split into two vertical slices of up to
+2048 pixels each (1920 for 4K). Each slice has its own engine. An engine decodes 8x2 blocks of three 10-bit components at one
+block every 16 cycles and emits one 30-bit pixel per cycle in raster order. The block is hardened flat in ASAP7 at 1.125 GHz,
+with ten 256x128 SRAMs (fakeram_256x128).
+
+This document gives the function bit-exactly. Ports and registers are specified in the interface document (Fonyod-DSC interface).
+The Python model under ``model/`` follows this document and is the reference for every test.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - logic
+   * - ``core_clk``
+     - 889 ps (1.125 GHz)
+     - display PLL
+     - splitter, rate buffers, both engines, register file, FIFO read side, APB bridge core side
+   * - ``link_clk``
+     - 3.2 ns (312.5 MHz)
+     - receiver, asynchronous
+     - stream input register, skid buffer, FIFO write side
+   * - ``fm_clk``
+     - 1333 ps (750 MHz)
+     - frame memory, asynchronous
+     - table bus only
+   * - ``apb_clk``
+     - 10 ns (100 MHz)
+     - system, asynchronous
+     - APB bridge bus side
+
+All four clocks are asynchronous to each other. The block has two modes. In ``func`` the scan inputs are at 0. In ``shift``
+(``scan_en`` = 1, ``test_mode`` = 1) all four clocks run at 10 ns and the scan chains shift. Scan outputs are forced low while
+``test_mode`` is 0.
+
+Each clock domain has its own active-low reset (``core_rst_n``, ``link_rst_n``, ``fm_rst_n``, ``apb_rst_n``). A reset enters a
+synchronizer (asynchronous assertion, synchronous release after two flops) in every domain whose logic it clears. Registers use
+synchronous reset from the synchronizer output, because the ASAP7 scan flops have no asynchronous reset. Where a reset of another
+domain clears part of a running domain, its synchronizer output passes through two more flops without reset, and only their output
+is used, so the running domain sees the change at a clock edge.
+
+Stream and frame format
+-----------------------
+
+The stream is a sequence of 128-bit words on ``rx_data`` with ``rx_valid``/``rx_ready`` handshake. ``rx_sof`` = 1 marks the
+first word of a frame. Bits are sent most significant first: bit 127 of a word is the first bit of the word.
+
+A frame consists of chunks of ``CHUNK_WORDS`` words, sent alternately to slice 0 and slice 1, starting with slice 0::
+
+    slice 0 chunk 0, slice 1 chunk 0, slice 0 chunk 1, slice 1 chunk 1, ...
+
+Both slices carry the same number of chunks. The encoder pads the end of the shorter slice, and the end of each slice's last chunk,
+with zero words. Padding is never read by the decoder, because each engine stops at the next frame's start (see Rate buffer).
+
+A slice's words are the mux words of its three component substreams, interleaved in the order that the request rule gives (see
+Mux-word request rule). Each substream is the concatenation, in block order, of the component's block headers and codes, followed
+by zero bits up to the end of its last requested word.
+
+Slice geometry comes from ``SLICE_WIDTH`` (a multiple of 8, from 8 to 2048 pixels) and ``SLICE_HEIGHT`` (even, from 2 to 4094
+lines). A slice has ``W/8`` block columns and ``H/2`` block rows. Blocks are coded in raster order of blocks: block column 0 to
+``W/8 - 1`` of block row 0, then block row 1, and so on. Both slices of a frame have the same geometry.
+
+Stream input and splitter
+-------------------------
+
+The link side registers ``rx_data``, ``rx_valid`` and ``rx_sof`` at the pin, and ``rx_ready`` comes from a flop. A two-entry skid
+buffer behind the input register absorbs the cycle in which ``rx_ready`` falls. Accepted words enter an asynchronous FIFO of 8
+entries of 129 bits (data and ``rx_sof``) with Gray-coded pointers.
+
+The splitter reads the FIFO on ``core_clk``.
+
+- While ``CONTROL.ENABLE`` is 0 it reads and discards every word.
+- Otherwise it discards words until it reads a word with ``rx_sof`` = 1. That word is the first word of a frame and goes to slice 0.
+- Within a frame, words go to slice 0 and slice 1 in turns of ``CHUNK_WORDS`` words (0 counts as 1). The count and the slice
+  restart at every word with ``rx_sof`` = 1, whatever the position in the frame.
+- When a frame's first word is written, the splitter pushes the current write address of each rate buffer into that rate buffer's
+  start queue (four entries per slice). This is the address at which each slice's first word of the frame will be written.
+- A word is held in the FIFO while its rate buffer is full, or, for a first word, while either start queue is full. The FIFO then
+  fills and ``rx_ready`` falls.
+
+Chunk and enable settings are read at each frame's first word. ``CHUNK_WORDS`` written during a frame applies from the next frame.
+
+Rate buffer
+-----------
+
+Each slice has a rate buffer, a circular FIFO of 256 words in one single-port SRAM (RB0, RB1). One access per cycle is granted,
+with reads first. Writes never starve, because the decoder reads at most one word in three cycles on average, and the FIFO ahead of
+the splitter holds 8 words.
+
+The engine reads words in order from its read address. Its reads are bounded by a limit:
+
+- the start address of the next frame, when the start queue holds one, otherwise
+- the write address (the buffer is empty).
+
+At the start of a frame the engine takes its frame's start address from the start queue and moves its read address there. Words
+between the previous read address and the new start (padding or surplus words of the previous frame) are skipped.
+
+After the last block of a frame, and while it has no queued start, the engine keeps its read address equal to the write address,
+so that surplus words of the old frame never fill the rate buffer and block the next ``rx_sof``.
+
+Entropy decoding
+----------------
+
+Each engine has three entropy decoders, one per component. They step together: in each step every component decodes one
+coefficient. A block takes 16 steps, one per coefficient, so one block is decoded every 16 cycles when no step stalls.
+
+Block header and codes
+~~~~~~~~~~~~~~~~~~~~~~
+
+In step 0 of every block, each component reads a 3-bit header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - first two
+     - ``mode``
+     - predictor: 0 DC, 1 vertical, 2 horizontal, 3 diagonal (most significant bit first)
+   * - third
+     - ``coded``
+     - 1 when the component's 16 levels follow, 0 when all are zero and no code follows
+
+When ``coded`` is 1, each of the 16 steps (step 0 right after the header) reads one code. A code is an exponential-Golomb code of
+order 0. ``k`` zero bits are followed by a marker bit 1 and ``k`` suffix bits. Its length is ``2k + 1`` and its value is
+``v = 2^k + suffix - 1``. The level is ``(v + 1) / 2`` when ``v`` is odd and ``-v / 2`` when ``v`` is even::
+
+    code      v   level
+    1         0    0
+    010       1   +1
+    011       2   -1
+    00100     3   +2
+    00101     4   -2
+
+``k`` is at most 14. The longest code therefore has 29 bits, so header plus code fit in one 32-bit window, and levels lie in
+``[-16383, 16383]``. The leading-one detector saturates: when the first 15 bits of a code are all zero, ``k`` = 14 is used, the
+15th bit is taken as the marker whatever its value, and the status flag ``CODE_ERROR`` of the engine is set.
+
+Step ``s`` of a block consumes, per component, ``3 + length`` bits in step 0 and ``length`` bits in steps 1 to 15 when ``coded``
+is 1, and 3 bits in step 0 and none in steps 1 to 15 when ``coded`` is 0.
+
+Coefficient order
+~~~~~~~~~~~~~~~~~
+
+The 16 levels of a component are the coefficients ``C[v][u]`` of the 2x8 transform (``v`` vertical index 0..1, ``u`` horizontal
+index 0..7). Step ``i`` carries ``C[v][u]`` with ``u = i >> 1`` and ``v = i & 1``. The position number used by the quantizer
+table is ``p = 8v + u``.
+
+Mux-word request rule
+~~~~~~~~~~~~~~~~~~~~~
+
+Each component's substream is carried in 128-bit mux words. The order of the words in the slice follows from one rule, used by the
+encoder and the decoder alike, so that it never depends on arbitration timing:
+
+- ``held[c]`` is 128 times the number of words component ``c`` has requested in this frame, minus the bits it has consumed.
+  Words already requested count as held, whether or not they have arrived.
+- Before every step of the frame, the first included, requests are made in rounds. In each round components 0, 1 and 2, in that
+  order, each request one word if ``held[c]`` is below 256. Rounds repeat until no component requests.
+- No request is made after the frame's last step.
+
+At the start of a frame this gives the words in the order 0, 1, 2, 0, 1, 2. A step consumes at most 32 bits, so after the first
+step each component requests at most one word per step. The slice's words are the requested words in request order. A request
+for a component whose substream has no more bits gets a zero word from the encoder.
+
+Worked example: component 2 uses 29-bit codes, components 0 and 1 use 1-bit codes, all coded. Words 1 to 6 go to components
+0, 1, 2, 0, 1, 2, before step 0. Step 0 leaves 252, 252 and 224 bits held, so words 7 to 9 go to components 0, 1 and 2 before
+step 1. Component 2 then holds 352 bits, and after four more steps 236, so word 10 is its own, requested before step 5.
+Components 0 and 1 ask again only about 120 steps later.
+
+Window and stall
+~~~~~~~~~~~~~~~~
+
+A step can take place only when every component has the next 32 bits of its substream (its window). The decoder stalls
+otherwise. The window, not the request order, decides when data is missing, so the outcome of a truncated frame is exact:
+
+- Underrun: if the words that a component's window at step ``s`` needs were requested but can never be read, because the engine's
+  read address has reached the next frame's start (or a link reset emptied the rate buffer), the frame has run out of data.
+  The engine sets ``UNDERRUN``. Step ``s`` and every later step of that block decode level 0 for all components, and if ``s``
+  is step 0 the block's header is taken as mode 0 (DC) for every component. Every later block of the frame is decoded as mode 0 with
+  all levels zero. The frame is therefore always completed, and its remaining pixels are predicted values.
+- Surplus: after the frame's last step, the bits of each component's 32-bit window that follow the bits of that step must be
+  zero. Otherwise the engine sets ``SURPLUS``. The words after the last step are skipped at the next frame start.
+
+A frame aborted by ``rx_sof`` in mid-frame ends in an underrun in this way, at the point where its data ends. The new frame then
+decodes from its recorded start. The rate buffer is never flushed on ``rx_sof``.
+
+Rate control
+------------
+
+Each engine models the encoder's buffer fullness, a 16-bit unsigned value ``F``.
+
+- At the start of each frame ``F = RC_INIT``.
+- After each block ``F = clamp(F + bits - RC_TARGET, 0, 65535)``, where ``bits`` is the block's header and code bits of all three
+  components.
+- The quantization parameter of a block is ``QP = #{ i in 0..14 : F > RC_THRESH_i }``, from the ``F`` before the block. It lies
+  in 0..15.
+
+Blocks after an underrun have all levels zero, so their QP has no effect.
+
+Dequantization
+--------------
+
+Each level is scaled by the step for its QP and position::
+
+    C[v][u] = sat20( (level * QSCALE[QP]) << QSHIFT[p] )      p = 8v + u
+
+``QSCALE[q]`` is 8 bits, ``QSHIFT[p]`` is 2 bits, and ``sat20`` clamps to ``[-524288, 524287]``. The quantizer tables are read
+when the block is dequantized. Writing them while frames are decoded changes the blocks dequantized after the write.
+
+Inverse transform
+-----------------
+
+The inverse transform is separable and in butterfly form, after the butterfly inverse transform of "Compression and Encryption of
+Videos Using Field Programmable Gate Arrays (FPGA) Technique", section 3-4-1 (IQIT unit), extended to a 2-point vertical and an
+8-point horizontal Walsh-Hadamard butterfly. All arithmetic is exact in two's complement, with one rounding at the end.
+
+Vertical 2-point butterfly, for each ``u``::
+
+    S[u] = C[0][u] + C[1][u]
+    D[u] = C[0][u] - C[1][u]
+
+Horizontal 8-point butterfly, applied to ``x = S`` for row 0 and ``x = D`` for row 1::
+
+    stage 1, j = 0..3:           a[j] = x[j] + x[j+4]      a[j+4] = x[j] - x[j+4]
+    stage 2, j = 0, 1, 4, 5:     b[j] = a[j] + a[j+2]      b[j+2] = a[j] - a[j+2]
+    stage 3, j = 0, 2, 4, 6:     y[j] = b[j] + b[j+1]      y[j+1] = b[j] - b[j+1]
+
+The residual of pixel ``x`` of row ``r`` is::
+
+    res[r][x] = clamp( (y[x] + 8) >>> 4, -2048, 2047 )
+
+``>>>`` is an arithmetic shift. The forward transform of the encoder uses the same butterflies without the rounding. Because the
+2x8 Walsh-Hadamard matrix squared is 16 times the identity, the shift by 4 restores the residual.
+
+Prediction and reconstruction
+-----------------------------
+
+Each component of a block is predicted from reconstructed neighbours of the same component. The predictors follow the intra
+prediction of the same reference document, sections 2-2-1 (Intra Prediction) and 3-4-2 (Intra Pred unit). The block's first pixel
+column is ``x0 = 8 * column``.
+
+Neighbours:
+
+- ``A[i]``, ``i`` = 0..11: the pixel at ``x0 + i`` of the line above the block (the bottom line of the block row above).
+  In block row 0, ``A[i] = 512``. In the last block column, ``A[8..11] = A[7]``.
+- ``L[y]``, ``y`` = 0..1: the reconstructed pixel at ``x0 - 1`` of line ``y`` of this block row. In block column 0, ``L[y] = 512``.
+
+Predictors, for ``y`` = 0..1 and ``x`` = 0..7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - name
+     - prediction ``P[y][x]``
+   * - 0
+     - DC
+     - ``(A[0] + ... + A[7] + 4*L[0] + 4*L[1] + 8) >> 4``
+   * - 1
+     - vertical
+     - ``A[x]``
+   * - 2
+     - horizontal
+     - ``L[y]``
+   * - 3
+     - diagonal (down-left, 1-2-1 smoothed)
+     - ``(A[x+y] + 2*A[x+y+1] + A[x+y+2] + 2) >> 2``
+
+The reconstructed pixel is ``R[y][x] = clamp(P[y][x] + res[y][x], 0, 1023)``.
+
+A pixel is 30 bits: component 0 in bits 9..0, component 1 in bits 19..10, component 2 in bits 29..20.
+
+Output order
+------------
+
+Each lane sends its slice in raster order, one line after the other, with ``pixN_line`` the line number in the frame (0 to
+``H - 1``) and ``pixN_slice`` the slice number (0 for lane 0, 1 for lane 1). Every line has ``W`` pixels, left to right. A frame
+always has ``H`` lines, including a frame that ran out of data.
+
+Inside the engine the top line (line ``2r``) of block row ``r`` is written into the reorder FIFO, and the bottom line (``2r + 1``)
+is held in the line buffer, where the next block row needs it as its line above. The output sequencer therefore sends, for block
+row ``r``, first line ``2r - 1`` from the line buffer (not for ``r`` = 0), then line ``2r`` from the reorder FIFO. After the
+frame's last block row it sends that row's bottom line at once. The next frame's block row 0 writes the line buffer only after
+that line has been read.
+
+A block's bottom line at pixel ``x`` is written into the line buffer only after the sequencer has read the old line at ``x``.
+Reset marks the old line as read.
+
+Status and errors
+-----------------
+
+Each engine has three sticky status flags, ``UNDERRUN``, ``SURPLUS`` and ``CODE_ERROR``, cleared by writing 1. None of them
+stops decoding. ``FRAME_COUNT`` counts, per lane, the frames whose last pixel has been accepted by the panel.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``link_rst_n``
+     - ``rx_ready`` falls. Both FIFO pointer sets are cleared, through a reset chain in each domain. In the core the splitter
+       returns to waiting for ``rx_sof``, both rate buffers are emptied (read address set to the write address) and the start
+       queues are cleared. An engine in mid-frame then runs out of data and completes the frame as an underrun, then waits for
+       the next frame start. Lanes keep sending. Each side stays blocked (``rx_ready`` low, FIFO read as empty) until a chain shows
+       that the other side is out of reset.
+   * - ``core_rst_n``
+     - The engines, splitter, rate buffers and register file return to reset, and the FIFO is cleared on both sides. ``rx_ready``
+       and both ``pixN_valid`` are held low. APB accesses end with ``apb_slverr`` and no effect. After release, a pixel offered
+       before the reset is not sent again, and the line buffer counts as read.
+   * - ``apb_rst_n``
+     - The bridge's bus side returns to idle and any access in flight is dropped. A write in flight may or may not take effect.
+       Decoding goes on.
+   * - ``fm_rst_n``
+     - Both valid stages of the table bus are cleared. ``fm_out_valid`` is 0 for two cycles after release.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Table bus
+---------
+
+The panel compensation engine's 256-bit table bus crosses the block from west to east. ``fm_out_data`` and ``fm_out_valid`` equal
+``fm_in_data`` and ``fm_in_valid`` exactly two ``fm_clk`` cycles earlier. The first stage is a column of flops along the west edge,
+the second along the east edge.
+
+Microarchitecture
+-----------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (module)
+     - clock
+     - contents
+   * - link FIFO (``link_fifo``)
+     - link, core
+     - input register, skid buffer, 8 x 129 asynchronous FIFO with Gray pointers, reset chains
+   * - splitter (``splitter``)
+     - core
+     - chunk alternation, frame start detection, start pushes
+   * - rate buffer (``rate_buffer``, one per engine)
+     - core
+     - RB SRAM, write and read addresses, start queue, arbitration, limit
+   * - entropy (``entropy``, one per engine)
+     - core
+     - request queue, three ``entropy_component`` decoders (landing register, funnel, window loop, ``leading_one``), frame
+       and block sequencing, underrun and surplus checks
+   * - rate control (``rate_control``)
+     - core
+     - fullness and QP
+   * - block buffer (``block_buffer``)
+     - core
+     - ``BLOCK_BUFFERS`` entries, flops
+   * - dequantizer, inverse transform (``dequantizer``, ``inverse_transform``)
+     - core
+     - three multipliers, butterflies
+   * - reconstruction (``reconstruction``, ``line_buffer``)
+     - core
+     - neighbour fetch, predictors, add and clip, left neighbours, line buffer SRAMs A and B with write-back interlock
+   * - row reorder (``row_reorder``, ``output_lane``)
+     - core
+     - reorder FIFO in SRAMs A and B, output sequencer, lane output register with ready handling
+   * - register file, APB bridge (``register_file``, ``apb_bridge``)
+     - core, apb
+     - registers, four-phase request and acknowledge with timeout
+   * - table bus (``table_bus``)
+     - fm
+     - two stages of 257 flops
+
+Rate buffer read port
+~~~~~~~~~~~~~~~~~~~~~
+
+The engine reads its rate buffer through this port (all signals on ``core_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - meaning
+   * - ``read_available``
+     - to engine
+     - the read address is below the limit, from registers
+   * - ``read_at_end``
+     - to engine
+     - the read address equals a queued next-frame start, so the current frame has no more words
+   * - ``read_enable``
+     - from engine
+     - read the word at the read address and advance it; only when ``read_available`` is 1
+   * - ``read_data``
+     - to engine
+     - the SRAM output, valid in the cycle after the read (the SRAM's own output register)
+   * - ``start_available``
+     - to engine
+     - the start queue holds the start of a frame that the engine has not begun
+   * - ``frame_begin``
+     - from engine
+     - pop the start queue and move the read address to the popped start
+   * - ``discard``
+     - from engine
+     - keep the read address at the write address (the engine is between frames with no queued start)
+   * - ``flushed``
+     - to engine
+     - a link reset has emptied the rate buffer and cleared the start queue
+
+Block buffer entry
+~~~~~~~~~~~~~~~~~~
+
+The entropy decoders write one entry per block, and the dequantizer reads it. An entry holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``level[c][p]``
+     - 48 x 15
+     - signed levels, component ``c``, position ``p = 8v + u``
+   * - ``mode[c]``
+     - 3 x 2
+     - predictor of each component
+   * - ``qp``
+     - 4
+     - quantization parameter of the block
+   * - ``column``, ``row``
+     - 8, 11
+     - block column and block row in the slice
+   * - ``last_column``, ``last_row``
+     - 1, 1
+     - the block ends its block row, the block row ends the frame
+
+Registers that the engines read are sampled at the start of each frame (geometry and rate control), except the quantizer tables,
+which are read live by the dequantizer.
