@@ -77,7 +77,7 @@ entries of 129 bits (data and ``rx_sof``) with Gray-coded pointers.
 
 The splitter reads the FIFO on ``core_clk``.
 
-- While ``CONTROL.ENABLE`` is 0 it reads and discards every word.
+- While ``CONTROL.ENABLE`` is 0 it reads and discards every word, and afterwards it waits for the next word with ``rx_sof`` = 1.
 - Otherwise it discards words until it reads a word with ``rx_sof`` = 1. That word is the first word of a frame and goes to slice 0.
 - Within a frame, words go to slice 0 and slice 1 in turns of ``CHUNK_WORDS`` words (0 counts as 1). The count and the slice
   restart at every word with ``rx_sof`` = 1, whatever the position in the frame.
@@ -86,7 +86,7 @@ The splitter reads the FIFO on ``core_clk``.
 - A word is held in the FIFO while its rate buffer is full, or, for a first word, while either start queue is full. The FIFO then
   fills and ``rx_ready`` falls.
 
-Chunk and enable settings are read at each frame's first word. ``CHUNK_WORDS`` written during a frame applies from the next frame.
+``CHUNK_WORDS`` is read at each frame's first word, so a value written during a frame applies from the next frame.
 
 Rate buffer
 -----------
@@ -179,8 +179,8 @@ Components 0 and 1 ask again only about 120 steps later.
 Window and stall
 ~~~~~~~~~~~~~~~~
 
-A step can take place only when every component has the next 32 bits of its substream (its window). The decoder stalls
-otherwise. The window, not the request order, decides when data is missing, so the outcome of a truncated frame is exact:
+A step can take place only when every component, coded or not, has the next 32 bits of its substream (its window). The
+decoder stalls otherwise. The window, not the request order, decides when data is missing, so the outcome of a truncated frame is exact:
 
 - Underrun: if the words that a component's window at step ``s`` needs were requested but can never be read, because the engine's
   read address has reached the next frame's start (or a link reset emptied the rate buffer), the frame has run out of data.
@@ -188,7 +188,12 @@ otherwise. The window, not the request order, decides when data is missing, so t
   is step 0 the block's header is taken as mode 0 (DC) for every component. Every later block of the frame is decoded as mode 0 with
   all levels zero. The frame is therefore always completed, and its remaining pixels are predicted values.
 - Surplus: after the frame's last step, the bits of each component's 32-bit window that follow the bits of that step must be
-  zero. Otherwise the engine sets ``SURPLUS``. The words after the last step are skipped at the next frame start.
+  zero. Otherwise the engine sets ``SURPLUS``. A frame that ended in an underrun has no such check. Whole words after the last
+  step are skipped at the next frame start and never set the flag.
+- A frame whose data stops with no later frame start and no link reset waits for more data. Data missing from a frame can
+  only be known once the next frame's start is recorded.
+- A slice that receives no word of a frame (``rx_sof`` again inside slice 0's first chunk) still has a start address, and its
+  frame underruns at step 0 of block 0, so it is sent as a frame of predicted pixels (all 512).
 
 A frame aborted by ``rx_sof`` in mid-frame ends in an underrun in this way, at the point where its data ends. The new frame then
 decodes from its recorded start. The rate buffer is never flushed on ``rx_sof``.
@@ -446,3 +451,38 @@ The entropy decoders write one entry per block, and the dequantizer reads it. An
 
 Registers that the engines read are sampled at the start of each frame (geometry and rate control), except the quantizer tables,
 which are read live by the dequantizer.
+
+Clocking and useful skew
+------------------------
+
+Two paths start at an SRAM and cannot take another stage. The rate buffer's read data goes straight into the landing registers of
+the entropy decoders, and the pointer loop (leading-one detection, length, window shift) must close in one cycle with no help from
+skew. The line buffer's read data goes through the predictor, adder and clip. We plan three offset groups on ``core_clk``, each
+at most 120 ps from the common arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - members
+     - planned offset at SS
+   * - ``rb_sram``
+     - clock pins of RB0 and RB1
+     - -100 ps
+   * - ``lb_sram``
+     - clock pins of LB0A, LB0B, LB1A and LB1B
+     - -100 ps
+   * - ``recon_loop``
+     - the registers that capture the clipped pixels and the left neighbours
+     - +20 ps
+
+The values are set from the placed timing and kept in the skew plan, a table of planned against routed arrival for each group at
+SS and FF. Every other ``core_clk`` register lies within 80 ps of the others, and no port register joins a group.
+
+Every tree has at most 350 ps of insertion delay at every corner. We budget 290 ps for the common ``core_clk`` arrival at SS. This
+leaves room for the late group and 15 ps of error, so early offsets at SRAM clock pins are preferred to late ones at registers.
+Early SRAM clocks move hold onto SRAM outputs and short scan segments at FF, so scan chains are ordered by placement and a chain
+never steps between an offset group and the rest without a check of its hold.
+
+LVT is the first flavour (flops and clock buffers). SLVT is kept to 25% of cells at most, and hold-fix buffers stay under 10% of
+standard-cell area.
