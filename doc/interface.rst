@@ -195,6 +195,9 @@ request and acknowledge.
 - A new access waits until the handshake of the previous one has returned to zero. Its own 16-cycle limit runs during that wait.
 - If the core enters reset while a request is up, the request is dropped and the access ends with ``apb_slverr`` = 1. A write
   in flight may or may not have taken effect.
+- The bus side sees a core reset and its release two to three ``apb_clk`` cycles late, through a two-flop synchronizer. An access
+  in that window after the release still ends with ``apb_slverr``. ``core_rst_n`` must stay low for at least three ``apb_clk``
+  cycles, so that the bus side sees every core reset.
 - An address with no register reads 0, and a write to it is ignored. Neither gives an error.
 
 Registers
