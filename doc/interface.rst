@@ -167,8 +167,9 @@ Stream input
 ------------
 
 A word is taken in each ``link_clk`` cycle in which ``rx_valid`` and ``rx_ready`` are both 1. ``rx_ready`` may fall at any time
-and the sender must hold the word until it is taken. ``rx_sof`` is part of the word. ``rx_ready`` is 0 while ``link_rst_n`` or
-``core_rst_n`` is asserted, and until the FIFO's reset chains show both sides out of reset.
+and the sender must hold the word until it is taken. ``rx_sof`` is part of the word. ``rx_ready`` falls at the first ``link_clk`` edge after
+``link_rst_n`` is asserted, and two to three ``link_clk`` edges after ``core_rst_n`` is asserted. A word taken in that window is
+discarded with the rest of the FIFO. ``rx_ready`` stays 0 until the FIFO's reset chains show both sides out of reset.
 
 Pixel lanes
 -----------

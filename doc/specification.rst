@@ -386,6 +386,15 @@ Units
      - fm
      - two stages of 257 flops
 
+Link FIFO reset rule
+~~~~~~~~~~~~~~~~~~~~
+
+A core reset can end before the link side has seen it, and the read side would then reopen against an old write pointer. The
+read side therefore opens only after it has seen the link side's running flag, synchronized to ``core_clk``, fall and rise
+again since its own reset. For a link reset alone the read side clears within about four core cycles, while the link side needs
+at least two ``link_clk`` cycles to leave reset. This relies on ``core_clk`` being faster than ``link_clk``, by a factor of 3.6
+at the specified periods.
+
 Rate buffer read port
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -421,6 +430,11 @@ The engine reads its rate buffer through this port (all signals on ``core_clk``)
    * - ``flushed``
      - to engine
      - a link reset has emptied the rate buffer and cleared the start queue
+
+``read_enable`` is not asserted in a ``frame_begin`` cycle, and the new frame's ``read_available`` is valid from the next cycle.
+``flushed`` is a level of at least two cycles. ``read_at_end`` is also 1 between frames. ``discard`` is ignored while a start is
+queued. Writes from the splitter reach a rate buffer at most once every two cycles, well above the link's one word per 3.6 core
+cycles.
 
 Block buffer entry
 ~~~~~~~~~~~~~~~~~~

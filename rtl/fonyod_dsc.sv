@@ -1,6 +1,6 @@
 // Display-stream compression decoder with two slice engines, its register bus and the table bus pass-through.
 module fonyod_dsc #(
-  parameter int BLOCK_BUFFERS = 1         // blocks held between entropy decoding and dequantization, 1 to 3
+  parameter int BLOCK_BUFFERS = 2         // blocks held between entropy decoding and dequantization, 1 to 3
 ) (
   input  logic         core_clk,
   input  logic         link_clk,

@@ -36,7 +36,6 @@ module rate_buffer (
   logic [8:0]   next_start;           // copy of the entry at the head
 
   logic         accept;
-  logic         push;
   logic         pop;
   logic         discarding;
   logic         port_read;
@@ -46,8 +45,9 @@ module rate_buffer (
   assign start_available = start_count != 3'd0;
 
   assign accept     = write_valid && write_ready;
-  assign push       = start_push && start_ready;
   assign pop        = frame_begin && start_available;
+
+  // A queued start ends a discard at once, even if the engine still asserts it, so that no word of the new frame is lost.
   assign discarding = discard && !start_available;
   assign port_read  = read_enable && read_available;
   assign port_write = pending_valid && !port_read;
@@ -97,8 +97,9 @@ module rate_buffer (
     end
   end
 
+  // Loaded whenever the register is free, so that the wide enable comes straight from a flop.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (write_ready) begin
       pending_data <= write_data;
     end
   end
@@ -110,7 +111,7 @@ module rate_buffer (
   logic [8:0] start_next;
 
   assign head_after_pop = start_head + {1'b0, pop};
-  assign queue_next     = push || (start_count != {2'd0, pop});
+  assign queue_next     = start_push || (start_count != {2'd0, pop});
   assign start_next     = (start_count == {2'd0, pop}) ? fill_address : start_entry[head_after_pop];
 
   always_ff @(posedge clk) begin
@@ -120,15 +121,15 @@ module rate_buffer (
       start_count <= 3'd0;
     end else begin
       start_head  <= head_after_pop;
-      start_count <= start_count + {2'd0, push} - {2'd0, pop};
-      if (push) begin
+      start_count <= start_count + {2'd0, start_push} - {2'd0, pop};
+      if (start_push) begin
         start_tail <= start_tail + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (start_push) begin
       start_entry[start_tail] <= fill_address;
     end
     next_start <= start_next;
