@@ -78,10 +78,20 @@ module link_fifo (
   logic core_armed;               // the write side has been seen in reset since this side left its own
   logic core_open;
 
-  // The write side reopens as soon as both of its chains release. After a link reset alone that is safe because the read
-  // side clears its pointer within four core_clk cycles of the reset, long before this side can leave reset and take a word.
+  logic core_running_link;        // read side out of reset, on link_clk
+
+  // The core chain's own output, not the pin, so that a core without clock edges keeps the write side closed.
+  bit_sync u_core_running_sync (
+    .clk      (link_clk),
+    .async_in (core_rst_n_core),
+    .sync_out (core_running_link)
+  );
+
+  // The write side reopens once both of its chains release and the read side runs. After a link reset alone that is safe
+  // because the read side clears its pointer within four core_clk cycles of the reset, long before this side can leave reset
+  // and take a word.
   always_ff @(posedge link_clk) begin
-    if (link_side_reset) begin
+    if (link_side_reset || !core_running_link) begin
       link_running <= 1'b0;
     end else begin
       link_running <= 1'b1;
