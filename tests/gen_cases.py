@@ -273,8 +273,44 @@ def workload():
     case.write()
 
 
+def request_rule():
+    case = Case("request_rule", small_settings(chunk_words=8))
+    s = case.settings
+    longest = longest_code_burst(0, 1 << 20)
+
+    def levels(b, column, row, c):
+        if c == 2:
+            return longest(b, column, row, c)
+        return [0] * 15 + [1 if (b + c) % 2 else -1]
+
+    worked_example = Options(levels=levels)
+    case.add(encode_frame(both("natural", "natural", s, 300, 4), s, (worked_example, worked_example))[0])
+    case.add(encode_frame(both("natural", "noise", s, 301, 4), s)[0])
+    case.write()
+
+
+def burst_row():
+    case = Case("burst_row", small_settings(width=256, height=4, chunk_words=16))
+    s = case.settings
+    burst = Options(levels=longest_code_burst(0, 24))
+    case.add(encode_frame(both("flat", "flat", s, 310), s)[0])
+    case.add(encode_frame(both("natural", "natural", s, 311, 4), s)[0])
+    case.add(encode_frame(both("flat", "flat", s, 310), s)[0])
+    case.add(encode_frame(both("natural", "natural", s, 311, 4), s, (burst, burst))[0])
+    case.write()
+
+
+def short_frames():
+    case = Case("short_frames", small_settings(width=16, height=2, chunk_words=1))
+    s = case.settings
+    for seed in range(10):
+        kind = ("flat", "natural", "noise", "ramp")[seed % 4]
+        case.add(encode_frame(both(kind, "natural", s, 320 + seed, 10), s)[0])
+    case.write()
+
+
 ALL = [back_to_back, width_8, width_2048, slice_end_in_chunk, long_codes, sof_mid_frame, corrupt_code_error,
-       corrupt_surplus, truncated_stream, surplus_words, reset_traffic, workload]
+       corrupt_surplus, truncated_stream, surplus_words, reset_traffic, workload, request_rule, burst_row, short_frames]
 
 if __name__ == "__main__":
     wanted = set(sys.argv[1:])
