@@ -107,8 +107,10 @@ module inverse_transform (
     );
 
     always_ff @(posedge pair_clk) begin
-      store_sum <= lane_sum;
-      store_difference <= lane_difference;
+      for (int m = 0; m < 3; m++) begin
+        store_sum[m] <= lane_sum[m];
+        store_difference[m] <= lane_difference[m];
+      end
     end
 
     for (genvar m = 0; m < 3; m++) begin : g_lane

@@ -176,7 +176,9 @@ module reconstruction (
   );
 
   always_ff @(posedge right_clk) begin
-    above_right <= right_word;
+    for (int i = 0; i < 3; i++) begin
+      above_right[i] <= right_word[i];
+    end
   end
 
   // LEFT NEIGHBOURS
