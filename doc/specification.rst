@@ -466,6 +466,46 @@ The entropy decoders write one entry per block, and the dequantizer reads it. An
 Registers that the engines read are sampled at the start of each frame (geometry and rate control), except the quantizer tables,
 which are read live by the dequantizer.
 
+Floorplan
+---------
+
+The outline follows from the first synthesis at 53% utilization and an aspect ratio of 4:3, long side east-west. Flops are
+counted at the area of their scan twin, which replaces them right after the floorplan. With the frozen RTL's synthesis
+(``make synth`` of the run recorded as place-2 in the run table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - SRAM area, ten macros of 16.72 x 84 um
+     - 14,044.8 um2
+   * - standard-cell area after the scan swap
+     - 15,144 um2
+   * - core area, (14,044.8 + 15,144) / 0.53
+     - 55,074 um2
+   * - core, snapped to the 0.054 um site and the 0.27 um row
+     - 270.054 x 202.500 um
+   * - die, with a 1.08 um margin on every side
+     - 272.214 x 204.660 um, 55,712 um2
+
+The macros are placed from the data flow:
+
+- Line-buffer walls stand flush with the west and east core edges, LB0A over LB0B on the west with pins east, LB1A over LB1B on
+  the east with pins west. The two macros of a wall are mirrored about their junction at mid-height, so both read-data pin groups
+  meet there, where the predictor sits.
+- RB0 (R0, pins west) and RB1 (MY, pins east) stand back to back on the centre line, flush with the north edge. The FIFO and the
+  splitter sit south of them, and each engine's decoders sit on the pin face of its rate buffer.
+- The reorder SRAMs stand on the south edge of each half, their pin faces towards the wall, with a 26 um channel between the wall
+  and the first macro and 16 um between the two.
+- Rows stop 2 um short of every macro, and a 12 um channel in front of every pin face is held at half density for the pin escapes.
+- Stream, APB, clocks, resets and scan pins are on the north edge, each lane on the south edge under its engine. The table bus
+  leaves on M6 at the same height on both edges, spread over the full edge, so each wire runs straight east over the walls, whose
+  obstructions stop at M4.
+
+The power grid has M1 and M2 rails, M5 and M6 straps (M5 crosses every SRAM to reach its M4 supply pins), M7, and M8 and M9 for
+power only. Signals use M1 to M7.
+
 Clocking and useful skew
 ------------------------
 

@@ -1,0 +1,58 @@
+set ::clock_tree_built 1
+set stage_input $::env(FLOW_OUT)/4_1_cts.odb
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+# LAYERS
+# Signals stay on M2 to M7 (M1 holds only cell pins) and the tree on M4 to M7. M8 and M9 carry supply only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Pin access and the rails crowd M2 and M3, so they keep more in reserve than the upper layers. The M6 table
+# bus and the M5 straps over the SRAM walls are already in the layers' blockages.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# GLOBAL ROUTE
+# The router stops with an error if it cannot remove the overflow, which stops the stage here.
+global_route -congestion_iterations 100 -congestion_report_file $flow_out/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# INCREMENTAL REPAIR
+# Wires from the global route replace the placement estimate. New and resized cells are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+stage_report global_route
+write_db $flow_out/5_1_global_route.odb
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this finds nothing unless the rules change. The kit has no
+# diode cell, so only jumpers can repair.
+set antenna_nets [check_antennas]
+if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
+  repair_antennas -jumper_only
+  check_antennas
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $flow_out/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -save_guide_updates -verbose 1
+write_db $flow_out/5_2_route.odb
+
+# REPORTS
+# Extraction drops the router's patches, so it comes after the database is written.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+stage_report route
+set violations [regexp -all -line {^\s*violation type:} [exec cat $flow_out/reports/route_drc.rpt]]
+set report [open $flow_out/reports/route.txt a]
+puts $report "router_violations $violations"
+close $report
+puts "router_violations $violations"

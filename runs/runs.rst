@@ -1,0 +1,149 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Slack is in ps at the slow corner (SS) for setup and the
+fast corner (FF) for hold, from the flow's own timing report (``build/flow/reports/STAGE/timing_summary.txt``) with ideal clocks
+before the clock tree. Cells exclude tap cells. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - cells
+     - core_clk WNS setup
+     - core_clk TNS setup
+     - worst hold (FF)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - synth-1
+     - first full RTL, BLOCK_BUFFERS 2
+     - synthesis
+     - 182,316
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 35,200 (synthesis report)
+   * - unit-map
+     - same
+     - Yosys and ABC per module, no placement
+     - 110,605
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 15,261
+   * - place-1
+     - transform and reconstruction reworked, BLOCK_BUFFERS 1
+     - detailed placement
+     - 101,180
+     - see record
+     - 0
+     - -11.6
+     - -
+     - -
+     - 14,351 at the floorplan
+   * - place-2
+     - link FIFO fix, BLOCK_BUFFERS 2
+     - detailed placement
+     - 105,324
+     - -0.3
+     - -0.3
+     - -13.4
+     - -
+     - -
+     - 15,075
+   * - cts-1
+     - same as place-2
+     - clock tree stage, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Records
+-------
+
+synth-1: first synthesis of the full RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ORFS synthesis gave 182,316 cells and 35,200 um2, against about 50,000 planned cells. A synthesis per module
+(unit-map, Yosys with ABC at 889 ps and LVT only) gave 110,605 cells and showed where they were, per engine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - cells
+     - flops
+   * - inverse_transform
+     - 14,800
+     - 2,092
+   * - reconstruction
+     - 8,820
+     - 1,188
+   * - three entropy components
+     - 11,400
+     - 1,776
+   * - block buffer (2 entries)
+     - 3,780
+     - 1,506
+   * - dequantizer
+     - 4,430
+     - 346
+
+The transform applied every butterfly stage with its own adders to all 48 values of a block. It was rebuilt with the vertical
+butterfly on arrival, one shared row butterfly and a single store of the S/D values (5,600 cells, 1,339 flops). The
+reconstruction now handles one component line per cycle (4,500 cells, 780 flops). The same mapping then gave 82,531 cells for
+the whole block.
+
+place-1 and the block buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``BLOCK_BUFFERS`` at 1 the output rate fell to 1938.2 Mpixel/s, under the 2070 goal (see the record on block buffers in
+``block_buffers.rst``), so place-2 uses 2. The place-1 timing report came from constraints that were still being written, so its
+setup figure is not compared here.
+
+place-2: placed design at full size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis gave 106,200 cells. The outline is 270.054 x 202.5 um of core at 53.38% utilization after the scan swap, and the
+placed design has 105,324 cells, 18,020 of them scan flops in eight chains (four of 3,184 and one of 3,180 on core_clk, 1,444 on
+link_clk, 514 on fm_clk, 134 on apb_clk). SLVT cells are 23.0% of the cells. The worst setup path at SS is the line buffer to the
+reconstruction's prediction register::
+
+    u_engine0.u_line_buffer.u_sram_a.u_macro/rd_out[14]   239.8 ps (SRAM clock to output)
+    ... 20 cells of selection, the 1-2-1 sum and its carry ...
+    u_engine0.u_reconstruction.prediction[1][36]/D        823.1 ps arrival, 822.8 required, slack -0.3 ps
+
+It starts at an SRAM clock pin that the ``lb_sram`` group will clock 100 ps early, so it is the path the offset is planned for.
+Hold at FF (-13.4 ps, 346 endpoints) is not repaired before the clock tree, by design of the flow. The pointer loop of the entropy
+decoders and the rate buffer to landing-register paths are in ``place2_paths.txt``.
+
+This meets the placed timing bar of 5% of the period (-44 ps) on core_clk, and every other clock is met at SS.
+
+The cell count is 2.1 times the planned 50,000. The block holds 18,020 flops, and each flop is a cell: per engine, the three
+entropy decoders hold 1,776 (landing register, two-word funnel and window, as R7 and R9 require), the two block-buffer entries
+1,502, the transform store 1,008 and the reconstruction 780, and the link FIFO holds 1,600. The plan's estimate of 8,000 um2 of
+cells did not count this storage. The design was neither padded nor cut.
+
+The worst pointer-loop path (``valid_bits`` to ``aligned`` in ``u_engine0.u_entropy.u_component1``) arrives at 809.8 ps with
+12.5 ps of slack, and the rate buffer to landing-register paths arrive at 265 ps with 568 ps of slack.
+
+cts-1: first clock tree on the real design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage, written against an early stand-in of the top, stopped at once on the real database::
+
+    [ERROR CTS-0056] Error when finding -clk_nets in DB.
+
+The stage script looked for a net name that the real netlist does not have. The clock trees, offset groups, routing and GDS are
+the next work.

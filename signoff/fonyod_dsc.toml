@@ -1,0 +1,51 @@
+include = "signoff/fonyod_dsc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/orfs/results/asap7/fonyod_dsc/base/1_2_yosys.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the gated scan outputs are built by the flow after synthesis"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n", "apb_rst_n", "fm_rst_n"]
+modes = ["func"]
+reason = "each reset enters a reset synchronizer in every domain that it clears, with asynchronous assertion and release after two edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.write_gray", "u_link_fifo.read_gray", "u_link_fifo.read_pointer[3]", "u_link_fifo.link_running",
+        "u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_link_fifo.u_core_reset_core.rst_n"]
+reason = "link FIFO Gray pointers (synthesis shares the top read pointer bit with its Gray bit), the link side's running flag, the APB request and acknowledge, and the core reset state seen by the APB side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.fifo_word"]
+reason = "FIFO words are read only after the write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_address", "u_apb_bridge.request_data"]
+reason = "held on the APB side from the request until the acknowledge returns, and taken by the core after the request has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.access_read_data"]
+reason = "held by the core until the request falls, and taken by the APB side after the acknowledge has crossed"
