@@ -101,8 +101,8 @@ foreach inst [$block getInsts] {
 }
 
 # KEEP-OUTS
-# Rows stop 2 um short of every macro (cut with the taps below). In front of each pin face, a 12 um channel is held at half density
-# so that the pin escapes on M4 keep their tracks.
+# Rows stop 2 um short of every macro (cut with the taps below). In front of each pin face, a 12 um channel
+# is held at half density during global placement so that the pin escapes on M4 keep their tracks.
 set halo 2.0
 set pin_channel 12.0
 foreach inst [$block getInsts] {
@@ -121,7 +121,8 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# Table bus bits leave on M6 at the same height on both edges, spread over the full edge, so each wire runs straight east.
+# Table bus bits leave on M6 at the same height on both edges, spread over the full edge, so that each wire
+# runs straight east over the walls.
 set pitch_m6 0.064
 set offset_m6 0.016
 set west_pins {}

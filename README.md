@@ -9,27 +9,43 @@ carries the panel compensation engine's 256-bit table bus across the die. It is 
 
 ![placed layout](runs/layout_placed.png)
 
+The picture shows run place-2 after detailed placement, 272 x 205 um: SRAMs in dark red (line-buffer walls at the west and east
+edges, the rate-buffer pair on the north edge, the reorder SRAMs on the south edge), entropy decoders and rate buffers' logic in
+blue, dequantizer and transform in orange, reconstruction in green, reorder and lanes in purple, stream input in teal, table bus
+in pink, registers in olive. Grey is logic that synthesis left without a unit name. It is drawn by `flow/layout_boxes.tcl` and
+`flow/layout_picture.py`.
+
 ## Targets and results
 
 Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | target | limit | result | run |
 |---|---|---|---|
-| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` (signoff bench) |
-| bench | all runs pass | 11 of 11 | signoff `--only lock,design,bench` |
-| mutants | 26 of 30, 14 of 20 in control | pass (2 survivors in control) | signoff `--only mutants` |
-| coverage (lines, branches) | 90% | pass | signoff `--only coverage` |
-| placed cells | about 50,000 | see runs/runs.rst | flow `place` |
-| setup at SS, placed, ideal clocks | WNS no worse than -44 ps on core_clk | see runs/runs.rst | flow `place` |
-| setup and hold in both modes at SS and FF, routed | met | not yet routed | |
-| insertion delay | 350 ps or less per tree | not yet built | |
-| core_clk skew outside offset groups | 80 ps or less | not yet built | |
-| offset groups | within 15 ps of plan, 120 ps at most | not yet built | |
-| hold-fix buffers | under 10% of standard-cell area | not yet built | |
-| SLVT | at most 25% of cells | see runs/runs.rst | flow `place` |
-| static IR drop | 3% per rail | not yet run | |
+| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` under `signoff --only bench` |
+| bench | every run passes | 11 of 11 runs | `signoff --only lock,design,bench` |
+| mutants | 26 of 30, and 14 of 20 in control logic | pass, 2 survivors in control logic | `signoff --only mutants` |
+| coverage of lines and branches | 90% | pass | `signoff --only coverage` |
+| placed cells | about 50,000 | 105,324, see below | place-2 |
+| placed setup at SS, ideal clocks, scan, OCV, uncertainty | core_clk WNS no worse than -44 ps, other clocks met | core_clk -0.3 ps, others met | place-2 |
+| SLVT share | at most 25% of cells | 23.0% placed | place-2 |
+| utilization at the outline | 53% | 53.38% after the scan swap | place-2 |
+| scan chains | one clock each, shift through every chain | 8 chains, 18,008 flops, all shift | `make scan-shift` on place-2 |
+| no unknown control output after reset | none | none | `make xcheck` |
+| setup and hold in both modes at SS and FF, routed | met | not reached | |
+| insertion delay per tree | 350 ps or less | not reached | cts-1 stopped |
+| core_clk skew outside the offset groups | 80 ps or less | not reached | |
+| offset groups against plan | within 15 ps, at most 120 ps | not reached | |
+| hold-fix buffers | under 10% of cell area | not reached | |
+| static IR drop per rail | 3% or less | not reached | |
 
-The design is not signed off. Open items stand in [signoff/pending](signoff/pending).
+The placed design has 105,324 cells against the planned 50,000. It holds 18,020 flops, and each flop is a cell: the three
+entropy decoders of an engine hold 1,776 (landing register, two-word funnel and aligned window), the two block-buffer entries
+1,502, the transform store 1,008, and the link FIFO 1,600. `BLOCK_BUFFERS` is 2, because 1 gave 1938 Mpixel/s, under the goal
+(runs/block_buffers.rst). Nothing was padded or cut to change the count.
+
+The design is not signed off. The flow reaches detailed placement; the clock trees with their offset groups, routing, GDS and the
+whole `signoff` run are the next work. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
+run yet are listed there under keys without a colon.
 
 ## Layout of the repository
 
@@ -58,6 +74,7 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 | `make bench`, `make mutants`, `make coverage` | the function checks of `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
 | `make cts route eco finish` | clock trees with offset groups, routing, ECO, fill and GDS |
+| `make xcheck`, `make scan-shift` | the four-state reset check in Icarus, and the scan shift simulation of the placed netlist |
 | `make signoff` | everything to GDS, our own checks and the whole `signoff` run (hours, outside CI) |
 
 `build/` is where every run writes. It can be a link to a cache folder.
