@@ -68,8 +68,12 @@ module rate_control (
   end
 
   // QUANTIZATION PARAMETER
+  // The compares and the count take a cycle each. A block's QP is first used at its push, at least 16 cycles after the
+  // fullness update of the block before it.
   for (genvar i = 0; i < 15; i++) begin : g_threshold
-    assign above[i] = fullness > thresholds[16 * i +: 16];
+    always_ff @(posedge clk) begin
+      above[i] <= fullness > thresholds[16 * i +: 16];
+    end
   end
 
   always_comb begin
