@@ -328,7 +328,9 @@ Reset of one domain alone
      - The bridge's bus side returns to idle and any access in flight is dropped. A write in flight may or may not take effect.
        Decoding goes on.
    * - ``fm_rst_n``
-     - Both valid stages of the table bus are cleared. ``fm_out_valid`` is 0 for two cycles after release.
+     - Both valid stages of the table bus are cleared, and stay clear until the reset synchronizer releases two ``fm_clk``
+       edges after ``fm_rst_n`` rises. A valid word offered at those two edges is dropped, so ``fm_out_valid`` is 0 for
+       three cycles after the release.
 
 No port accepts a transfer while the logic behind it is in reset.
 
