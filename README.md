@@ -47,6 +47,18 @@ The design is not signed off. The flow reaches detailed placement; the clock tre
 whole `signoff` run are the next work. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
 run yet are listed there under keys without a colon.
 
+## Known weaknesses
+
+- Two control mutants survive the bench. The reset of `skid_valid` in `rtl/output_lane.sv` is also forced by the output
+  register's own reset one cycle later, and the block tags that `rtl/reconstruction.sv` loads at `start` do not change between
+  starts, so neither change reaches a port. Both stay listed; the bar of 14 of 20 holds with 18 (`signoff --only mutants`).
+- The pointer loop has 12.5 ps of setup slack after placement (place-2). Its refill select is still decoded from the
+  registered bit count inside the loop cycle; registering that decode is the next RTL change if the clock tree takes the margin.
+- SLVT is 23.0% of the placed cells, close to the 25% limit, before the clock tree and hold repair add cells.
+- Placed hold at FF is not repaired yet (-13.4 ps on 346 core_clk endpoints with ideal clocks), by design of the flow.
+- The rate-buffer read paths have 568 ps of slack after placement, so the planned -100 ps of the `rb_sram` group is not needed for
+  setup there; its value is to be set from the routed timing, with its cost in SRAM input hold.
+
 ## Layout of the repository
 
 | folder | contents |
