@@ -81,7 +81,7 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, generated cases, signoff `lock,design,bench,mutants`, the flow through placement, `signoff --early`, the floorplan check and its bad input |
+| `bash .ci/run` | the test command: model self-test, generated cases, signoff `lock,design,bench,mutants,coverage`, the flow through placement, `signoff --early`, the floorplan check and its bad input |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make mutants`, `make coverage` | the function checks of `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
