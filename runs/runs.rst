@@ -147,3 +147,18 @@ The clock tree stage, written against an early stand-in of the top, stopped at o
 
 The stage script looked for a net name that the real netlist does not have. The clock trees, offset groups, routing and GDS are
 the next work.
+
+Flow checks that stop a stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage of ``flow/flow.mk`` now stops when its log holds a constraint whose object matches nothing (OpenSTA's warnings for a
+port, pin, instance, net or clock not found, and for an exception left with no objects). On the place-2 logs it finds nothing. On
+a session that read the flow SDC and then ``set_false_path -from [get_ports no_such_port]`` it stops::
+
+    [WARNING STA-0366] port 'no_such_port' not found.
+    [WARNING STA-0471] no valid objects specified for -from.
+
+An illegal placement stops the stage at ``check_placement``, and an unconnected supply at ``check_power_grid`` in the grid stage.
+Unconstrained endpoints are judged by ``signoff --early`` in each sign-off mode, which CI runs on the placed database. The flow's
+own SDC leaves ``scan_en`` free so that shift paths get hold repair, so ``check_setup`` there lists the 18,128 scan-enable pins
+as unconstrained by design.
