@@ -28,7 +28,10 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$centre_x - 80}] [e
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$centre_x + 80}] [expr {$core_right - 10}]] \
   -pin_names [get_ports {apb_* apb_clk apb_rst_n}]
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$core_left + 10}] [expr {$centre_x - 80}]] \
-  -pin_names [get_ports {scan_* test_mode core_clk core_rst_n}]
+  -pin_names [get_ports {scan_* test_mode core_rst_n}]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $core_left $centre_x] -pin_names [get_ports pix0_*]
 set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $centre_x $core_right] -pin_names [get_ports pix1_*]
+# core_clk enters beside the rate-buffer pair, so that its trunk starts at the centre of the die.
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$centre_x - 22.0}] $core_top] -pin_size {0.048 0.576} \
+  -force_to_die_boundary
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 0.192 {*}$pin_exclusions

@@ -162,3 +162,12 @@ An illegal placement stops the stage at ``check_placement``, and an unconnected 
 Unconstrained endpoints are judged by ``signoff --early`` in each sign-off mode, which CI runs on the placed database. The flow's
 own SDC leaves ``scan_en`` free so that shift paths get hold repair, so ``check_setup`` there lists the 18,128 scan-enable pins
 as unconstrained by design.
+
+core_clk pin after place-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first clock trees, built on an early stand-in of the top with the same floorplan, reached a common core_clk arrival of
+337 ps against the 290 ps budget, and about 105 ps of it was the wire from the pin in the north-west segment to the root at the
+middle of the die. ``flow/pins.tcl`` now fixes core_clk on the north edge 22 um west of the centre line, beside the rate-buffer
+pair (x = 114.08 um in a pin-placement session on the place-2 grid database). The placement runs after this change have not been
+recorded here yet.
