@@ -4,6 +4,8 @@ Fonyod-DSC design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later by
 reading the plan against the requirements. Each finding below was worked as a concrete case, and the plan or the specification was
 changed. The last column names the bench run (``+test=NAME`` of the top-level testbench) or the layout run that covers it.
+Every bench run named here passes on the current RTL (``signoff --only bench``, 11 of 11 runs). Of the layout runs, the floorplan
+check and the placed timing have run (run place-2 in the run table), while the clock-tree, skew and IR runs have not.
 
 First review
 ------------
