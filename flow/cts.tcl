@@ -14,9 +14,6 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
-set trunk_buffer BUFx24_ASAP7_75t_L
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set repeater_distance 200.0
 
 proc microns {value} {
   return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
@@ -60,35 +57,19 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-# A clock buffer placed at a point and driven from a net; returns its output net, named as the buffer. It is
-# fixed until the tree is built, because the builder otherwise moves a root it did not place to its own tree.
+# A clock buffer placed at a point and driven from a net; returns its output net, named as the buffer
 proc add_clock_buffer {name master point net} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   lassign [clear_of_macros {*}$point] x y
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
+  $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
   set out [odb::dbNet_create $block $name]
   $out setSigType CLOCK
   [$inst findITerm Y] connect $out
   return $out
-}
-
-# Repeaters from a net towards a point, so that no stretch is longer than repeater_distance. The tree builder's
-# own root buffer stands at the point itself. Returns the last net.
-proc add_trunk {name from to net} {
-  global trunk_buffer repeater_distance
-  lassign $from x1 y1
-  lassign $to x2 y2
-  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-  set count [expr {int(ceil($length / $repeater_distance))}]
-  for {set i 1} {$i < $count} {incr i} {
-    set point [list [expr {$x1 + ($x2 - $x1) * $i / $count}] [expr {$y1 + ($y2 - $y1) * $i / $count}]]
-    set net [add_clock_buffer ${name}_$i $trunk_buffer $point $net]
-  }
-  return $net
 }
 
 proc centroid {iterms} {
@@ -110,46 +91,25 @@ proc nominal_arrival {pin} {
   return [mean [clock_arrival $pin slow]]
 }
 
+proc cell_count_area {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr count
+  }
+  return [list $count $area]
+}
+
 proc move_sinks {iterms net} {
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
   }
-}
-
-# Root buffer just inside the die edge at the clock port; returns its output net and its place
-proc add_root {clock} {
-  global trunk_buffer
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $clock]
-  set box [$bterm getBBox]
-  set point [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  set point [clear_of_macros {*}$point]
-  set net [add_clock_buffer clk_${clock}_root $trunk_buffer $point [$bterm getNet]]
-  return [list $net $point]
-}
-
-proc port_sinks {clock} {
-  set net [[[ord::get_db_block] findBTerm $clock] getNet]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-      error "$clock port drives a buffer ([[$iterm getInst] getName]) ahead of the tree"
-    }
-    lappend sinks $iterm
-  }
-  return $sinks
-}
-
-proc clock_gate_outputs {iterms} {
-  set nets {}
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm GCLK] getNet]
-    }
-  }
-  return $nets
 }
 
 # SRAM CLOCK PINS OFF THE TREE
@@ -164,54 +124,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK GATES OFF THE TREE
-# The builder splits a net that drives clock gates into a gate net and a register net with a root buffer of its
-# own, one stage more for every register. The gates leave the nets now and are hung back where their gated trees
-# come out level with the registers. A gate drives the root of its own tree, so the x1 gates of the RTL are
-# sized up to x4 to keep that stage short.
-set gate_pins {}
-set gated_nets {}
-foreach clock {core_clk link_clk fm_clk apb_clk} {
-  foreach iterm [port_sinks $clock] {
-    set inst [$iterm getInst]
-    if {[regexp {^ICGx1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
-      $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$vt]
-    }
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gate_pins [list $iterm $clock]
-      lappend gated_nets [[$inst findITerm GCLK] getNet]
-      $iterm disconnect
-    }
-  }
-}
-
-# TRUNKS
-# Each root buffer stands just inside the die at its clock port: core_clk, link_clk and apb_clk on the north
-# edge and fm_clk at mid-height on the west edge. A trunk with repeaters runs from the root to the centroid of
-# the clock's registers, where the builder starts one balanced tree. For fm_clk that tree spans both table-bus
-# columns, one inside each wall, so the two columns come out level.
-set tree_nets {}
-foreach clock {core_clk link_clk fm_clk apb_clk} {
-  set sinks [port_sinks $clock]
-  lassign [add_root $clock] root root_xy
-  set tap [add_trunk clk_${clock}_trunk $root_xy [centroid $sinks] $root]
-  move_sinks $sinks $tap
-  lappend tree_nets $tap
-}
-
-# TREES BELOW THE TRUNKS
-# The builder gives a gated net a tree only if it is named. Buffers stand at most 100 um apart and leaf
-# clusters hold up to 30 sinks within 60 um, which keeps the core_clk tree to four levels below its root.
-set tree_net_names [lmap net [concat $tree_nets $gated_nets] {$net getName}]
-clock_tree_synthesis -clk_nets [join $tree_net_names] -root_buf $trunk_buffer -buf_list $tree_buffers \
+# TREES
+# The builder starts at each clock port and gives every clock gate a tree of its own, balanced against the
+# ungated registers. Buffers stand at most 100 um apart and leaf clusters hold up to 30 sinks within 60 um.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
-  -apply_ndr none
+  -balance_levels -apply_ndr none
 
-foreach inst [$block getInsts] {
-  if {[string match clk_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -340,42 +259,6 @@ proc hang_on_feeds {entries feeds} {
   }
 }
 
-# CLOCK GATES BACK ON THE TREE
-# Each gate hangs on the ungated tree net from which its gated registers come out level with the clock's other
-# registers.
-set wire_delay 0.12
-set reference {}
-foreach clock {core_clk link_clk fm_clk apb_clk} {
-  set registers {}
-  foreach iterm [branch_sinks [[$block findBTerm $clock] getNet]] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      lappend registers $iterm
-    }
-  }
-  dict set reference $clock [mean_arrival $registers]
-}
-set entries {}
-foreach gate $gate_pins {
-  lassign $gate iterm clock
-  set sinks [branch_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
-  if {[llength $sinks]} {
-    lappend entries [list $sinks $iterm $clock [dict get $reference $clock] 60.0]
-  }
-}
-set gate_feeds {}
-foreach clock {core_clk link_clk fm_clk apb_clk} {
-  dict set gate_feeds $clock [feeds $clock]
-}
-if {[llength $entries]} {
-  hang_on_feeds $entries $gate_feeds
-}
-foreach gate $gate_pins {
-  lassign $gate iterm clock
-  set sinks [branch_sinks [[[$iterm getInst] findITerm GCLK] getNet]]
-  puts [format "gate %s: %d registers, %.1f ps from the other %s registers" [[$iterm getInst] getName] \
-          [llength $sinks] [expr {[llength $sinks] ? [mean_arrival $sinks] - [dict get $reference $clock] : 0.0}] $clock]
-}
-
 # Mean arrival of the core_clk registers outside the offset groups, at the slow corner
 proc common_arrival {} {
   global skew_plan
@@ -434,6 +317,7 @@ puts [format "common core_clk arrival after the tree: %.1f ps" $common]
 # EARLY TAPS FOR THE SRAM GROUPS
 # Each grouped SRAM clock pin gets a buffer of its own beside the pin, hung on the ungated core_clk net that
 # brings the pin nearest to its group's target.
+set wire_delay 0.12
 set tap_feeds [dict create core_clk [feeds core_clk]]
 set entries {}
 foreach group {rb_sram lb_sram} {
@@ -443,7 +327,7 @@ foreach group {rb_sram lb_sram} {
   set target [expr {$common + [dict get $skew_plan $group offset]}]
   set index 0
   foreach iterm [dict get $grouped_srams $group] {
-    set tap_net [add_clock_buffer clk_${group}_$index BUFx4_ASAP7_75t_L [iterm_xy $iterm] [$block findNet clk_core_clk_root]]
+    set tap_net [add_clock_buffer clk_${group}_$index BUFx4_ASAP7_75t_L [iterm_xy $iterm] [[$block findBTerm core_clk] getNet]]
     set tap [$block findInst clk_${group}_$index]
     $tap setPlacementStatus PLACED
     $iterm connect $tap_net
@@ -523,7 +407,9 @@ estimate_parasitics -placement
 # early SRAM clocks put at risk, and for the difference between estimated and extracted wires.
 repair_design
 repair_timing -setup -repair_tns 100
+set before_hold [cell_count_area]
 repair_timing -hold -hold_margin 15
+set after_hold [cell_count_area]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -536,18 +422,52 @@ assign_ndr -ndr clock_double -all_clocks
 # REPORTS
 update_arrivals
 set report [open $flow_out/reports/cts.txt w]
-puts $report [format "common_arrival_slow_ps %.1f" [common_arrival]]
+set common [common_arrival]
+puts $report [format "common_arrival_slow_ps %.1f" $common]
 foreach clock {core_clk link_clk fm_clk apb_clk} {
   foreach corner {slow fast} {
-    set latest 0.0
+    set early {}
+    set late {}
     foreach pin [clock_sinks $clock] {
-      set latest [expr {max($latest, [lindex [clock_arrival $pin $corner] 1])}]
+      if {[offset_group [get_full_name $pin] $skew_plan] ne ""} continue
+      lassign [clock_arrival $pin $corner] first last
+      if {$last eq ""} continue
+      lappend early $first
+      lappend late $last
     }
-    puts $report [format "insertion_%s_%s_ps %.1f" $clock $corner $latest]
+    puts $report [format "insertion_%s_%s_ps %.1f" $clock $corner [tcl::mathfunc::max {*}$late]]
+    puts $report [format "skew_%s_%s_ps %.1f" $clock $corner [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
   }
 }
+foreach corner {slow fast} {
+  set common_values {}
+  set group_values {}
+  foreach pin [clock_sinks core_clk] {
+    set value [mean [clock_arrival $pin $corner]]
+    set group [offset_group [get_full_name $pin] $skew_plan]
+    if {$group eq ""} {
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend common_values $value
+      }
+    } else {
+      dict lappend group_values $group $value
+    }
+  }
+  set reference [mean $common_values]
+  puts $report [format "common_arrival_%s_ps %.1f" $corner $reference]
+  dict for {group values} $group_values {
+    puts $report [format "group_%s_%s_offset_ps %.1f mean, %.1f to %.1f, %d pins" $group $corner \
+      [expr {[mean $values] - $reference}] [expr {[tcl::mathfunc::min {*}$values] - $reference}] \
+      [expr {[tcl::mathfunc::max {*}$values] - $reference}] [llength $values]]
+  }
+}
+puts $report [format "hold_buffers %d" [expr {[lindex $after_hold 0] - [lindex $before_hold 0]}]]
+puts $report [format "hold_buffer_area_um2 %.1f" [expr {[lindex $after_hold 1] - [lindex $before_hold 1]}]]
+puts $report [format "cell_area_um2 %.1f" [lindex $after_hold 1]]
 close $report
 puts [exec cat $flow_out/reports/cts.txt]
 stage_report cts_timing
+set stage_name cts
+source [file join [file dirname [info script]] timing_report.tcl]
 
 write_db $flow_out/4_1_cts.odb
