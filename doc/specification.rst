@@ -472,8 +472,8 @@ Floorplan
 ---------
 
 The outline follows from the first synthesis at 53% utilization and an aspect ratio of 4:3, long side east-west. Flops are
-counted at the area of their scan twin, which replaces them right after the floorplan. With the frozen RTL's synthesis
-(``make synth`` of the run recorded as place-2 in the run table):
+counted at the area of their scan twin, which replaces them right after the floorplan. With the current RTL's synthesis (run
+place-3 in the run table):
 
 .. list-table::
    :header-rows: 1
@@ -483,13 +483,15 @@ counted at the area of their scan twin, which replaces them right after the floo
    * - SRAM area, ten macros of 16.72 x 84 um
      - 14,044.8 um2
    * - standard-cell area after the scan swap
-     - 15,144 um2
-   * - core area, (14,044.8 + 15,144) / 0.53
-     - 55,074 um2
-   * - core, snapped to the 0.054 um site and the 0.27 um row
-     - 270.054 x 202.500 um
+     - 15,728.4 um2
+   * - core area at 53%, (14,044.8 + 15,728.4) / 0.53
+     - about 56,200 um2
+   * - core, at 4:3 and snapped to the 0.054 um site and the 0.27 um row
+     - 272.754 x 204.660 um, 55,822 um2, 53.34% used
    * - die, with a 1.08 um margin on every side
-     - 272.214 x 204.660 um, 55,712 um2
+     - 274.914 x 206.820 um, 56,858 um2
+
+The outline is not frozen yet: it follows the synthesis until the RTL is frozen.
 
 The macros are placed from the data flow:
 

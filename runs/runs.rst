@@ -58,6 +58,16 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - -
      - -
      - 15,075
+   * - place-3
+     - rate-control compares registered, core_clk pin moved; clean checkout as CI runs it
+     - detailed placement
+     - 110,937
+     - +2.4
+     - 0
+     - -13.3
+     - -
+     - -
+     - 15,650
    * - cts-1
      - same as place-2
      - clock tree stage, stopped
@@ -125,8 +135,8 @@ reconstruction's prediction register::
     u_engine0.u_reconstruction.prediction[1][36]/D        823.1 ps arrival, 822.8 required, slack -0.3 ps
 
 It starts at an SRAM clock pin that the ``lb_sram`` group will clock 100 ps early, so it is the path the offset is planned for.
-Hold at FF (-13.4 ps, 346 endpoints) is not repaired before the clock tree, by design of the flow. The pointer loop of the entropy
-decoders and the rate buffer to landing-register paths are in ``place2_paths.txt``.
+Hold at FF (-13.4 ps, 346 endpoints) is not repaired before the clock tree, by design of the flow. The place-3 excerpts of the three
+path groups are in ``place3_paths.txt``.
 
 This meets the placed timing bar of 5% of the period (-44 ps) on core_clk, and every other clock is met at SS.
 
@@ -169,5 +179,30 @@ core_clk pin after place-2
 The first clock trees, built on an early stand-in of the top with the same floorplan, reached a common core_clk arrival of
 337 ps against the 290 ps budget, and about 105 ps of it was the wire from the pin in the north-west segment to the root at the
 middle of the die. ``flow/pins.tcl`` now fixes core_clk on the north edge 22 um west of the centre line, beside the rate-buffer
-pair (x = 114.08 um in a pin-placement session on the place-2 grid database). The placement runs after this change have not been
-recorded here yet.
+pair (x = 114.08 um in a pin-placement session on the place-2 grid database).
+
+place-3: the CI flow from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bash .ci/run`` in a fresh clone of the commit that moved the pin (and registered the rate-control compares) ran every step in
+40 minutes and printed ``7 passed, 0 failed``. Its placement gives 110,937 cells, 18,050 flops, 15,650 um2 of cells and 20.6%
+SLVT, on a 272.754 x 204.660 um core at 53.34% after the scan swap. At SS with ideal clocks core_clk has +2.4 ps of slack and
+every other clock is met (fm_clk +51.3 ps, link_clk and apb_clk with more than 1.5 ns). The worst paths of the three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - worst path
+     - slack at SS
+   * - pointer loop
+     - ``u_engine0.u_entropy.u_component0.unit_full`` to ``aligned[14]``
+     - +8.4 ps
+   * - rate buffer to landing register
+     - ``u_engine1.u_rate_buffer.u_sram.u_macro`` to ``u_component0.landing[123]``
+     - +564.0 ps
+   * - line buffer to prediction
+     - ``u_engine1.u_line_buffer.u_sram_a.u_macro`` to ``u_reconstruction.prediction[1][27]``
+     - +4.9 ps
+
+Hold at FF with ideal clocks is -13.3 ps on 478 core_clk endpoints, which the tree stage repairs.

@@ -9,7 +9,7 @@ carries the panel compensation engine's 256-bit table bus across the die. It is 
 
 ![placed layout](runs/layout_placed.png)
 
-The picture shows run place-2 after detailed placement, 272 x 205 um: SRAMs in dark red (line-buffer walls at the west and east
+The picture shows run place-3 after detailed placement, 275 x 207 um: SRAMs in dark red (line-buffer walls at the west and east
 edges, the rate-buffer pair on the north edge, the reorder SRAMs on the south edge), entropy decoders and rate buffers' logic in
 blue, dequantizer and transform in orange, reconstruction in green, reorder and lanes in purple, stream input in teal, table bus
 in pink, registers in olive. Grey is logic that synthesis left without a unit name. It is drawn by `flow/layout_boxes.tcl` and
@@ -25,10 +25,10 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | bench | every run passes | 11 of 11 runs | `signoff --only lock,design,bench` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 | `signoff --only mutants` |
 | coverage of lines and branches | 90% | 99.8% and 99.8% | `signoff --only coverage` |
-| placed cells | about 50,000 | 105,324, see below | place-2 |
-| placed setup at SS, ideal clocks, scan, OCV, uncertainty | core_clk WNS no worse than -44 ps, other clocks met | core_clk -0.3 ps, others met | place-2 |
-| SLVT share | at most 25% of cells | 23.0% placed | place-2 |
-| utilization at the outline | 53% | 53.38% after the scan swap | place-2 |
+| placed cells | about 50,000 | 110,937, see below | place-3 |
+| placed setup at SS, ideal clocks, scan, OCV, uncertainty | core_clk WNS no worse than -44 ps, other clocks met | core_clk +2.4 ps, others met | place-3 |
+| SLVT share | at most 25% of cells | 20.6% placed | place-3 |
+| utilization at the outline | 53% | 53.34% after the scan swap | place-3 |
 | scan chains | one clock each, shift through every chain | 8 chains, 18,008 flops, all shift | `make scan-shift` on place-2 |
 | no unknown control output after reset | none | none | `make xcheck` |
 | setup and hold in both modes at SS and FF, routed | met | not reached | |
@@ -38,7 +38,7 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | hold-fix buffers | under 10% of cell area | not reached | |
 | static IR drop per rail | 3% or less | not reached | |
 
-The placed design has 105,324 cells against the planned 50,000. It holds 18,020 flops, and each flop is a cell: the three
+The placed design has 110,937 cells against the planned 50,000. It holds 18,050 flops, and each flop is a cell: the three
 entropy decoders of an engine hold 1,776 (landing register, two-word funnel and aligned window), the two block-buffer entries
 1,502, the transform store 1,008, and the link FIFO 1,600. `BLOCK_BUFFERS` is 2, because 1 gave 1938 Mpixel/s, under the goal
 (runs/block_buffers.rst). Nothing was padded or cut to change the count.
@@ -52,11 +52,11 @@ run yet are listed there under keys without a colon.
 - Two control mutants survive the bench. The reset of `skid_valid` in `rtl/output_lane.sv` is also forced by the output
   register's own reset one cycle later, and the block tags that `rtl/reconstruction.sv` loads at `start` do not change between
   starts, so neither change reaches a port. Both stay listed; the bar of 14 of 20 holds with 18 (`signoff --only mutants`).
-- The pointer loop has 12.5 ps of setup slack after placement (place-2). Its refill select is still decoded from the
+- The pointer loop has 8.4 ps of setup slack after placement (place-3). Its refill select is still decoded from the
   registered bit count inside the loop cycle; registering that decode is the next RTL change if the clock tree takes the margin.
-- SLVT is 23.0% of the placed cells, close to the 25% limit, before the clock tree and hold repair add cells.
-- Placed hold at FF is not repaired yet (-13.4 ps on 346 core_clk endpoints with ideal clocks), by design of the flow.
-- The rate-buffer read paths have 568 ps of slack after placement, so the planned -100 ps of the `rb_sram` group is not needed for
+- SLVT is 20.6% of the placed cells (place-3), not far under the 25% limit, before the clock tree and hold repair add cells.
+- Placed hold at FF is not repaired yet (-13.3 ps on 478 core_clk endpoints with ideal clocks, place-3), by design of the flow.
+- The rate-buffer read paths have 564 ps of slack after placement (place-3), so the planned -100 ps of the `rb_sram` group is not needed for
   setup there; its value is to be set from the routed timing, with its cost in SRAM input hold.
 
 ## Layout of the repository
