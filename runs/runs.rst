@@ -69,15 +69,15 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - -
      - 15,650
    * - cts-1
-     - same as place-2
-     - clock tree stage, stopped
+     - placement of place-2
+     - clock trees, repair, global route (stopped in hold repair)
+     - about 121,000
+     - +1.5
+     - 0
+     - -96.0
+     - 0
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - 16,894
 
 Records
 -------
@@ -151,12 +151,67 @@ The worst pointer-loop path (``valid_bits`` to ``aligned`` in ``u_engine0.u_entr
 cts-1: first clock tree on the real design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock tree stage, written against an early stand-in of the top, stopped at once on the real database::
+The clock-tree stage, written against an early stand-in of the top, first stopped at once on the real database::
 
     [ERROR CTS-0056] Error when finding -clk_nets in DB.
 
-The stage script looked for a net name that the real netlist does not have. The clock trees, offset groups, routing and GDS are
-the next work.
+The gated nets' names hold escaped brackets (``g_position\[0\]``), and passed as a Tcl list they reached the tool inside braces.
+With the names joined, the stage ran on the place-2 placement (with the older pin position), first with the clock gates taken off
+and hung back by hand, which left the gated registers 222 to 611 ps after the others, and then with the tool building every tree
+from its port and all 120 gates connected. The SRAM clock pins come off before the tree, the reorder SRAMs go back on the nearest
+leaf, and the rb_sram and lb_sram pins get their own taps on an earlier feed. Figures at the end of the stage (placement
+parasitic estimates, ``build/flow/reports/cts.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion SS / FF (ps)
+     - skew SS / FF (ps)
+   * - core_clk
+     - 561.3 / 358.5
+     - 214.1 / 138.7
+   * - link_clk
+     - 223.3 / 144.3
+     - 63.1 / 48.7
+   * - fm_clk
+     - 352.9 / 247.1
+     - 134.9 / 112.1
+   * - apb_clk
+     - 109.8 / 69.4
+     - 24.4 / 18.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - planned (ps)
+     - SS mean and range (ps)
+     - FF mean (ps)
+   * - rb_sram
+     - -100
+     - -124.5 (-126.2 to -122.8)
+     - -79.5
+   * - lb_sram
+     - -100
+     - -90.6 (-143.2 to -57.7)
+     - -44.6
+   * - recon_loop
+     - +20
+     - +8.4 (-24.8 to +77.6)
+     - +5.9
+
+The common core_clk arrival is 465.5 ps at SS against the 290 ps budget. Two causes were read from the tree: the pin in the
+north-west, and the 120 clock gates, which the tool put on a tree of their own (about 298 um of wire to them) before it delayed
+the register tree with 40 buffers to match. Setup after repair is met at SS (core_clk +1.5 ps, fm_clk +28.4 ps). Hold is not:
+repair left core_clk at -96.0 ps on 1,958 endpoints at FF (RSZ-0064), the worst on a scan input into the recon_loop group, and
+fm_clk at -34.8 ps. Hold buffers take 1,157 um2, 6.9% of the 16,894 um2 of cells.
+
+Global route on this database had no overflow (48.8% of M2, 43.9% of M3, 1,021 mm of wire). Setup repair after it went from
+-93.5 ps (the pointer loop of ``u_component2``) to +0.19 ps. Hold repair after it started at -105 ps on 3,551 endpoints and was
+stopped in its first pass after 26 minutes, so no routed database was written. The next runs should take the pin move of
+place-3, keep the gates off a tree of their own, and give the group taps more early feeds; hold will not close before the skew
+does.
 
 Flow checks that stop a stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,3 +49,13 @@ reason = "held on the APB side from the request until the acknowledge returns, a
 scheme = "qualified"
 from = ["u_register_file.access_read_data"]
 reason = "held by the core until the request falls, and taken by the APB side after the acknowledge has crossed"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the registers are 32 bits at word addresses, so the byte offset within a word is ignored, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["pix0_slice", "pix1_slice"]
+reason = "each lane always carries the same slice, so its slice tag is tied to the lane's number"
