@@ -31,11 +31,11 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | utilization at the outline | 53% | 53.34% after the scan swap | place-3 |
 | scan chains | one clock each, shift through every chain | 8 chains, 18,008 flops, all shift | `make scan-shift` on place-2 |
 | no unknown control output after reset | none | none | `make xcheck` |
-| setup and hold in both modes at SS and FF, routed | met | not reached | |
-| insertion delay per tree | 350 ps or less | not reached | cts-1 stopped |
-| core_clk skew outside the offset groups | 80 ps or less | not reached | |
-| offset groups against plan | within 15 ps, at most 120 ps | not reached | |
-| hold-fix buffers | under 10% of cell area | not reached | |
+| setup and hold in both modes at SS and FF, routed | met | not routed; global route had no overflow | cts-1 |
+| insertion delay per tree | 350 ps or less | core_clk 561 ps at SS on the first tree, placement estimate | cts-1 |
+| core_clk skew | 80 ps or less | 214 ps at SS on the first tree | cts-1 |
+| offset groups against plan | within 15 ps, at most 120 ps | rb_sram 24.5 ps early, lb_sram and recon_loop spread over 85 and 102 ps | cts-1 |
+| hold-fix buffers | under 10% of cell area | 6.9%, with hold still failing by 96 ps at FF | cts-1 |
 | static IR drop per rail | 3% or less | not reached | |
 
 The placed design has 110,937 cells against the planned 50,000. It holds 18,050 flops, and each flop is a cell: the three
@@ -43,8 +43,8 @@ entropy decoders of an engine hold 1,776 (landing register, two-word funnel and 
 1,502, the transform store 1,008, and the link FIFO 1,600. `BLOCK_BUFFERS` is 2, because 1 gave 1938 Mpixel/s, under the goal
 (runs/block_buffers.rst). Nothing was padded or cut to change the count.
 
-The design is not signed off. The flow reaches detailed placement; the clock trees with their offset groups, routing, GDS and the
-whole `signoff` run are the next work. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
+The design is not signed off. The flow reaches detailed placement, and a first clock tree with its offset groups (run cts-1)
+misses the insertion, skew and hold targets; routing, GDS and the whole `signoff` run are the next work. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
 run yet are listed there under keys without a colon.
 
 ## Known weaknesses
