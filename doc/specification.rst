@@ -507,8 +507,87 @@ The macros are placed from the data flow:
   leaves on M6 at the same height on both edges, spread over the full edge, so each wire runs straight east over the walls, whose
   obstructions stop at M4.
 
-The power grid has M1 and M2 rails, M5 and M6 straps (M5 crosses every SRAM to reach its M4 supply pins), M7, and M8 and M9 for
-power only. Signals use M1 to M7.
+Power grid and IR drop
+----------------------
+
+The grid runs from the cell rails up to M9, and signals use M1 to M7 only. The M5 straps cross every SRAM to reach its M4 supply
+pins. M8 and M9 carry supply only, and they are wider and closer over the densest parts of the floorplan: M9 over the line-buffer
+walls and the rate-buffer pair, M8 over the band under the north edge that the pair occupies (y above 121.8 um). Pitches in the
+table are those of one VDD and VSS pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+   * - M1, M2
+     - east-west rails on the cell rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - north-south
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - east-west
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - north-south
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - east-west
+     - 1.6 um, 2.0 um over the north band
+     - 10.8 um, 6.0 um over the north band
+   * - M9
+     - north-south
+     - 1.6 um, 2.0 um over the walls and the rate-buffer pair
+     - 10.8 um, 6.0 um over the walls and the pair
+
+The chip feeds the block from its flip-chip bump array, whose 50 um bump cell holds one VDD and one VSS bump. Each rail's bumps
+therefore stand 50 um apart in both directions, and the VSS bumps are offset from the VDD bumps by 25 um in x and in y, so that the
+four nearest neighbours of every bump belong to the other rail. We judge the drop with the block fed at these bumps and not along
+every M9 strap, because a grid fed along its whole top layer hides the lateral drop between bumps, which is where the dense
+cluster shows.
+
+The block's place on the chip's array is not known yet. We centre the array on the die with a VDD bump on the die centre, which is
+also the junction of RB0 and RB1, so that the two engines, mirrored about the centre line, see nearly the same feed. On the
+274.9 x 206.8 um die this gives 25 VDD bumps (5 x 5) and 24 VSS bumps (6 x 4). Two VDD bumps stand on the rate-buffer pair, and
+four VSS bumps stand over the decoders 8 um west and east of it.
+
+Each bump is fed at one point, the point on the centre line of the M9 strap of its own net that is nearest to the bump's centre.
+``scripts/bump_sources.tcl`` finds these points in the grid database and prints them as the ``[power]`` sources of the sign-off
+configuration. Every point lies within 5 um of its bump. The script stops when a bump has no strap of its net within 25 um (half
+the pitch), because the grid would then no longer match the array. The points must be generated again whenever the outline or the
+M9 straps change, and the outline follows the synthesis until the RTL is frozen. Note that a real bump pad spans more than one
+strap, and a single point per bump therefore gives a pessimistic drop. The bumps are taken as ideal sources, and the drop in the
+bumps and the package is left out of the figure.
+
+Before any power analysis has run, we estimate the current per bump from the rate-buffer cluster, the densest part of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - supply at the typical corner, at which the drop is judged
+     - 0.7 V, so 3% is 21 mV
+   * - power density of the rate-buffer cluster (estimate)
+     - about 2 W/mm2 (one SRAM's 3 mW over its 1,404 um2 is 2.1 W/mm2, and the decoders are taken as equally dense)
+   * - power in one 50 x 50 um bump cell over the cluster
+     - 5.0 mW
+   * - current in each bump over the cluster
+     - 7.1 mA
+   * - whole die at the cluster's density (upper bound)
+     - 114 mW, 162 mA, 6.5 mA in each VDD bump
+
+The judgement is the ``ir`` check of the sign-off command on the routed database. It takes the power of the sign-off workload on
+the routed netlist, adds 3 mW for every SRAM, and allows a static drop of at most 3% on each rail. It has not run yet, because no
+routed database exists. Its first result is read under the rate-buffer cluster, where the design review (row R11) expects the
+largest drop.
 
 Clocking and useful skew
 ------------------------

@@ -23,6 +23,22 @@ reason = "scan flops, their chains and the gated scan outputs are built by the f
 [[macro]]
 name = "fakeram_256x128"
 
+[power]
+# scripts/bump_sources.tcl on 2_3_pdn.odb: 25 VDD and 24 VSS bumps, 50 um apart on each rail
+sources.VDD = [
+  ["M9", 42.300, 3.410], ["M9", 85.500, 3.410], ["M9", 136.064, 3.410], ["M9", 189.504, 3.410], ["M9", 232.704, 3.410],
+  ["M9", 42.300, 53.410], ["M9", 85.500, 53.410], ["M9", 136.064, 53.410], ["M9", 189.504, 53.410], ["M9", 232.704, 53.410],
+  ["M9", 42.300, 103.410], ["M9", 85.500, 103.410], ["M9", 136.064, 103.410], ["M9", 189.504, 103.410], ["M9", 232.704, 103.410],
+  ["M9", 42.300, 153.410], ["M9", 85.500, 153.410], ["M9", 136.064, 153.410], ["M9", 189.504, 153.410], ["M9", 232.704, 153.410],
+  ["M9", 42.300, 203.410], ["M9", 85.500, 203.410], ["M9", 136.064, 203.410], ["M9", 189.504, 203.410], ["M9", 232.704, 203.410],
+]
+sources.VSS = [
+  ["M9", 7.580, 28.410], ["M9", 61.500, 28.410], ["M9", 115.500, 28.410], ["M9", 165.504, 28.410], ["M9", 208.704, 28.410], ["M9", 263.614, 28.410],
+  ["M9", 7.580, 78.410], ["M9", 61.500, 78.410], ["M9", 115.500, 78.410], ["M9", 165.504, 78.410], ["M9", 208.704, 78.410], ["M9", 263.614, 78.410],
+  ["M9", 7.580, 128.410], ["M9", 61.500, 128.410], ["M9", 115.500, 128.410], ["M9", 165.504, 128.410], ["M9", 208.704, 128.410], ["M9", 263.614, 128.410],
+  ["M9", 7.580, 178.410], ["M9", 61.500, 178.410], ["M9", 115.500, 178.410], ["M9", 165.504, 178.410], ["M9", 208.704, 178.410], ["M9", 263.614, 178.410],
+]
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "link_rst_n", "apb_rst_n", "fm_rst_n"]
