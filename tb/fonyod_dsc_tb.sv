@@ -675,6 +675,10 @@ module fonyod_dsc_tb;
   end
 
   // APB MASTER
+  // Bus pins change with blocking assignments 1 ns after an apb_clk edge, so that the bridge takes them at the next edge
+  // whatever the order of processes at this one.
+  localparam real APB_DRIVE_NS = 1.0;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit error, input bit at_once = 1'b0);
     int cycles = 0;
@@ -687,19 +691,22 @@ module fonyod_dsc_tb;
       apb_wdata = data;
     end else begin
       @(posedge apb_clk);
-      apb_sel <= 1'b1;
-      apb_enable <= 1'b0;
-      apb_write <= write;
-      apb_addr <= address;
-      apb_wdata <= data;
+      #(APB_DRIVE_NS);
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_write = write;
+      apb_addr = address;
+      apb_wdata = data;
     end
     @(posedge apb_clk);
-    apb_enable <= 1'b1;
+    #(APB_DRIVE_NS);
+    apb_enable = 1'b1;
     forever begin
       @(posedge apb_clk);
       if (!apb_rst_n) begin
-        apb_sel <= 1'b0;
-        apb_enable <= 1'b0;
+        #(APB_DRIVE_NS);
+        apb_sel = 1'b0;
+        apb_enable = 1'b0;
         read_data = '0;
         error = 1'b1;
         return;
@@ -715,8 +722,9 @@ module fonyod_dsc_tb;
     if ($isunknown(error) || (!write && !error && $isunknown(read_data))) begin
       fail($sformatf("APB %s of %h ends with unknown apb_slverr or apb_rdata", write ? "write" : "read", address));
     end
-    apb_sel <= 1'b0;
-    apb_enable <= 1'b0;
+    #(APB_DRIVE_NS);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
     last_progress = $realtime;
   endtask
 
