@@ -595,31 +595,68 @@ Clocking and useful skew
 Two paths start at an SRAM and cannot take another stage. The rate buffer's read data goes straight into the landing registers of
 the entropy decoders, and the pointer loop (leading-one detection, length, window shift) must close in one cycle with no help from
 skew. The line buffer's read data goes through the predictor, adder and clip. We plan three offset groups on ``core_clk``, each
-at most 120 ps from the common arrival:
+at most 120 ps from the common arrival. The offsets were set from the placed timing of run place-3 (ideal clocks, SS, worst
+slack of the paths into and out of each group, and hold into the SRAMs at FF):
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - members
+     - setup into
+     - setup out of
+     - hold into at FF
      - planned offset at SS
    * - ``rb_sram``
      - clock pins of RB0 and RB1
-     - -100 ps
+     - 182.6 ps
+     - 564.0 ps
+     - -11.3 ps
+     - -60 ps
    * - ``lb_sram``
      - clock pins of LB0A, LB0B, LB1A and LB1B
-     - -100 ps
+     - 15.2 ps
+     - 4.9 ps
+     - -5.5 ps
+     - -30 ps
    * - ``recon_loop``
      - the registers that capture the clipped pixels and the left neighbours
+     - 59.8 ps
+     - 141.4 ps
+     -
      - +20 ps
 
-The values are set from the placed timing and kept in the skew plan, a table of planned against routed arrival for each group at
-SS and FF. Every other ``core_clk`` register lies within 80 ps of the others, and no port register joins a group.
+- The rate-buffer read path no longer needs borrowed time, since the landing register takes the read data directly. The SRAM's
+  inputs need 50 ps of hold, and 60 ps of early clock covers the miss at FF while leaving over 120 ps of setup on them.
+- The line-buffer read path to the clip is the path that cannot be pipelined, so it gets 30 ps. The paths into the line
+  buffer (address and write-back data) lose the same 30 ps, and timing repair can shorten them.
+- The reconstruction loop captures 20 ps late, which its outgoing paths can afford.
+
+The skew plan, a table of planned against routed arrival of each group at SS and FF, is written from the routed database by
+``scripts/skew_table.tcl`` into ``doc/skew_plan.rst``. Every other ``core_clk`` register lies within 80 ps of the others, and no
+port register joins a group.
 
 Every tree has at most 350 ps of insertion delay at every corner. We budget 290 ps for the common ``core_clk`` arrival at SS. This
 leaves room for the late group and 15 ps of error, so early offsets at SRAM clock pins are preferred to late ones at registers.
 Early SRAM clocks move hold onto SRAM outputs and short scan segments at FF, so scan chains are ordered by placement and a chain
 never steps between an offset group and the rest without a check of its hold.
 
-LVT is the first flavour (flops and clock buffers). SLVT is kept to 25% of cells at most, and hold-fix buffers stay under 10% of
-standard-cell area.
+The trees are built in ``flow/cts.tcl`` as follows:
+
+- Each clock port drives a BUFx24 beside its pin, which drives the trunk. Without it the outside driver charges the wire to the
+  middle of the block, which cost 90 ps on ``core_clk``.
+- Each clock gate is cloned so that every copy drives at most 16 registers that lie close together. The gates of the netlist
+  drive up to 751 registers each, and a gate with its own subtree set the insertion delay of the first tree (561 ps, run cts-1).
+- The tree builder makes the ``core_clk``, ``link_clk`` and ``apb_clk`` trees from the root buffers. It puts the gates on a
+  branch of their own and starts that branch earlier by the gate delay. Leaf clusters hold up to 40 sinks within 60 um, and
+  trunk buffers stand up to 100 um apart.
+- The table-bus registers stand in two long bands, so ``fm_clk`` gets a tree of its own: a leaf buffer for each group of 20
+  registers, a region buffer for each group of 6 leaves, and delay buffers ahead of the regions near the pin.
+- Every SRAM gets a chain of buffers from the root, laid from the root buffer to its clock pin. Its length sets the group's
+  offset, and the reorder SRAMs aim at the common arrival. Chains keep the register tree free of the taps' loads.
+- The ``recon_loop`` registers on each leaf move behind a buffer of their own, sized to land 20 ps late.
+- Clock buffers are SLVT, which takes about 35 ps off the ``core_clk`` tree at SS for well under 1% of the cells. Flops stay
+  LVT. Clock nets are routed on M4 to M7 at double width and spacing.
+
+SLVT is kept to 25% of cells at most, and hold-fix buffers stay under 10% of standard-cell area. Hold is repaired with the kit's
+HB delay cells, which the platform otherwise bars together with the other weak cells.

@@ -20,7 +20,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+# Hold is mended with the HB delay cells, which the platform bars together with the other weak cells.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -25,7 +25,10 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+# Hold is mended with the HB delay cells, which the platform bars together with the other weak cells.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -2,11 +2,11 @@
 # Patterns match instance pin names with either separator that flat synthesis leaves.
 set skew_plan {
   rb_sram {
-    offset -100
+    offset -60
     pins {*u_engine?*rate_buffer*u_macro/clk}
   }
   lb_sram {
-    offset -100
+    offset -30
     pins {*u_engine?*line_buffer*u_macro/clk}
   }
   recon_loop {
