@@ -4,7 +4,10 @@ REPORT_TCL   = $(BACKEND_DIR)/stage_report.tcl
 FIGURES      = $(FLOW_OUT)/figures
 CHECKS       = $(PROJECT_ROOT)/scripts
 
-.PHONY: cts route eco finish backend-checks
+.PHONY: cts route eco finish views backend-checks
+
+# The stages after placement run on 8 threads, fixed so that they repeat exactly.
+$(FLOW_OUT)/4_1_cts.odb $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/6_final.odb: NUM_CORES := 8
 
 $(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/3_2_place.odb $(BACKEND_DIR)/cts.tcl $(CLOCK_TCL) $(REPORT_TCL)
 	$(call stage,cts)
@@ -25,6 +28,39 @@ route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
 
 finish: $(FLOW_OUT)/6_final.odb
+
+# HAND-OFF VIEWS
+VIEWS        = $(FLOW_OUT)/views
+VIEW_MODES   = func shift
+VIEW_CORNERS = slow fast
+DESIGN_VIEWS = $(addprefix $(VIEWS)/fonyod_dsc,.v .lef _slow.spef _fast.spef)
+SDC_VIEWS    = $(VIEW_MODES:%=$(VIEWS)/fonyod_dsc_%.sdc)
+MODEL_VIEWS  = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/fonyod_dsc_$(mode)_%.lib))
+
+# Each view is written in an OpenROAD session of its own, with MODE ($(1)) and CORNER ($(2)) in its environment.
+# Its files ($(3)) are removed first and checked after, because write_spef writes nothing, without an error, when
+# extraction found no wires.
+view_log = $(FLOW_OUT)/logs/views$(if $(1),_$(1))$(if $(2),_$(2)).log
+view = mkdir -p $(FLOW_OUT)/logs && cd $(PROJECT_ROOT) && rm -f $(3) && \
+       FLOW_OUT=$(FLOW_OUT) VIEWS=$(VIEWS) MODE=$(1) CORNER=$(2) \
+       openroad -no_init -threads $(NUM_CORES) -exit $(BACKEND_DIR)/views.tcl > $(view_log) 2>&1 && \
+       ! grep -E 'STA-(0349|0351|0361|0363|0366|0471)\]' $(view_log) && \
+       $(foreach file,$(3),test -s $(file) &&) true || \
+       { tail -n 30 $(view_log); echo "views: failed, $(3) removed"; rm -f $(3); exit 1; }
+
+$(VIEWS)/fonyod_dsc.gds: $(FLOW_OUT)/6_final.odb
+	mkdir -p $(VIEWS) && cp $(FLOW_OUT)/6_final.gds $@
+
+$(DESIGN_VIEWS) &: $(FLOW_OUT)/6_final.odb $(BACKEND_DIR)/views.tcl
+	$(call view,,,$(DESIGN_VIEWS))
+
+$(SDC_VIEWS): $(VIEWS)/fonyod_dsc_%.sdc: $(DESIGN_VIEWS) $(BACKEND_DIR)/views.tcl $(CONSTRAINTS)
+	$(call view,$*,,$@)
+
+$(MODEL_VIEWS): $(VIEWS)/fonyod_dsc_%.lib: $(SDC_VIEWS) $(DESIGN_VIEWS) $(BACKEND_DIR)/views.tcl
+	$(call view,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
+
+views: $(VIEWS)/fonyod_dsc.gds $(DESIGN_VIEWS) $(SDC_VIEWS) $(MODEL_VIEWS)
 
 # Clock, area and outline figures of the final database, each held to its target, and the skew plan table
 backend-checks: $(FLOW_OUT)/6_final.odb

@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 
 # FILL
 # Every row is filled. Only plain fillers are used, because decap cells placed after routing can break spacing
-# to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# to the wires above them. Fillers of all three flavours are offered, because a gap beside an RVT or SLVT cell
+# needs a filler of the same implant (DPL-0050 with LVT fillers alone).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

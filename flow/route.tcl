@@ -20,9 +20,9 @@ set_global_routing_layer_adjustment M4-M7 0.20
 global_route -congestion_iterations 100 -congestion_report_file $flow_out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# INCREMENTAL REPAIR
-# Wires from the global route replace the placement estimate. New and resized cells are routed again.
-global_route -start_incremental
+# REPAIR ON GLOBAL ROUTES
+# Wires from the global route replace the placement estimate. The router's incremental mode stopped on this
+# design with a wrapped edge count (GRT-0228, usage 65535), so the repaired placement is routed again in full.
 repair_design
 repair_timing -setup -repair_tns 100
 # Hold is mended with the HB delay cells, which the platform bars together with the other weak cells.
@@ -30,7 +30,8 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_out/reports/congestion_repair.rpt
+check_placement -verbose
+global_route -congestion_iterations 100 -congestion_report_file $flow_out/reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 
 stage_report global_route

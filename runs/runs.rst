@@ -78,6 +78,16 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - 0
      - -
      - 16,894
+   * - cts-2
+     - placement of place-3 (same committed inputs, rebuilt)
+     - clock trees and repair
+     - 123,766
+     - -1.7
+     - -4.5
+     - -5.6
+     - -
+     - -
+     - 17,417
 
 Records
 -------
@@ -261,3 +271,62 @@ every other clock is met (fm_clk +51.3 ps, link_clk and apb_clk with more than 1
      - +4.9 ps
 
 Hold at FF with ideal clocks is -13.3 ps on 478 core_clk endpoints, which the tree stage repairs.
+
+cts-2: clock trees rebuilt
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first tree (cts-1) missed insertion and skew, and probes of the tree alone on the place-3 placement showed three causes,
+each in the clock path reports at SS (placement estimates, clock wires at M5 resistance):
+
+- The outside driver of each clock port charged the whole trunk wire to the middle of the block::
+
+      1   21.2   74.6   90.7   90.7 ^ core_clk (in)
+
+  A BUFx24 now stands at each clock pin. The tree builder moves the driver of a root net to the middle of its tree, so the
+  stage puts it back at the pin after the tree is built. The port delay fell to 6 ps.
+- The 120 clock gates drive up to 751 registers each. The builder gave each gate a subtree, and with gates counted as macros
+  it clustered them four at a time over 168 um. Each gate is now cloned, one copy per 16 nearby registers (747 copies), and
+  the builder clusters the copies like registers on a branch that starts earlier by the gate delay.
+- Taps for the SRAM groups hung on tree nets loaded the register tree, and their arrival was hard to predict. Every SRAM now
+  gets its own chain of buffers from the root (6 to 9 stages, the last one sized), which landed each pin within 13 ps of its
+  target at the first try.
+
+The table-bus registers stand in two long bands, and the builder served the west column with leaf nets of 170 um (174 ps in
+one leaf), so ``fm_clk`` now has a leaf and region tree built in the stage, with delay buffers ahead of the regions near the
+pin. Clock buffers are SLVT. Hold is repaired with the HB delay cells, and the offsets were set from the placed slacks as the
+specification derives (rb_sram -60, lb_sram -30, recon_loop +20 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (SS unless named)
+     - cts-1
+     - cts-2
+   * - core_clk common arrival
+     - about 350 ps
+     - 277.6 ps
+   * - core_clk insertion SS / FF
+     - 561.3 / 358.5 ps
+     - 346.1 / 256.4 ps
+   * - core_clk skew outside the groups SS / FF
+     - 214.1 / 138.7 ps (late minus early)
+     - 70.6 / 69.7 ps (nominal)
+   * - fm_clk insertion SS, skew SS / FF
+     - 352.9 ps, 134.9 / 112.1 ps
+     - 325.1 ps, 68.1 / 90.5 ps
+   * - rb_sram, lb_sram, recon_loop offsets (mean)
+     - -124.5, -90.6, see record
+     - -64.5, -34.3, +15.2 ps
+   * - setup WNS core_clk
+     - +1.5 ps
+     - -1.7 ps (3 endpoints)
+   * - hold WNS at FF after repair
+     - -96.0 ps
+     - -5.6 ps (10 endpoints)
+   * - hold buffers
+     - 1,157 um2 (6.9%)
+     - 11,365 cells, 1,159.9 um2 (6.7% of 17,417 um2)
+
+The skew of cts-1 was the latest late arrival less the earliest early one, which counts the 5% derates twice. cts-2 and the own
+check use the mean of the early and late arrival of each pin. These figures are placement estimates; the routed figures come from
+the routed database.
