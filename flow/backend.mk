@@ -7,12 +7,16 @@ CHECKS       = $(PROJECT_ROOT)/scripts
 .PHONY: cts route eco finish views backend-checks
 
 # The stages after placement run on 8 threads, fixed so that they repeat exactly.
-$(FLOW_OUT)/4_1_cts.odb $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/6_final.odb: NUM_CORES := 8
+$(FLOW_OUT)/4_1_cts.odb $(FLOW_OUT)/5_1_global_route.odb $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_eco.odb \
+  $(FLOW_OUT)/6_final.odb: NUM_CORES := 8
 
 $(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/3_2_place.odb $(BACKEND_DIR)/cts.tcl $(CLOCK_TCL) $(REPORT_TCL)
 	$(call stage,cts)
 
-$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/4_1_cts.odb $(BACKEND_DIR)/route.tcl $(REPORT_TCL)
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_1_cts.odb $(BACKEND_DIR)/global_route.tcl $(REPORT_TCL)
+	$(call stage,global_route)
+
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(BACKEND_DIR)/route.tcl $(REPORT_TCL)
 	$(call stage,route)
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(BACKEND_DIR)/eco.tcl $(REPORT_TCL)

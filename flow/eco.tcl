@@ -61,7 +61,7 @@ global_route -end_incremental -congestion_report_file $flow_out/reports/congesti
 
 # DETAILED ROUTE
 if {[dict size $touched]} {
-  detailed_route -output_drc $flow_out/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $flow_out/reports/eco_drc.rpt -verbose 1
 }
 write_db $flow_out/5_3_eco.odb
 
