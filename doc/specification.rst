@@ -491,7 +491,10 @@ place-3 in the run table):
    * - die, with a 1.08 um margin on every side
      - 274.914 x 206.820 um, 56,858 um2
 
-The outline is not frozen yet: it follows the synthesis until the RTL is frozen.
+The RTL is frozen, and the outline with it: 274.914 x 206.820 um of die (56,858 um2), 272.754 x 204.660 um of core. The frozen
+RTL gives 15,728.4 um2 of cells after the scan swap, and with the SRAMs that is 53.34% of the core. ``flow/floorplan.tcl`` still
+derives the outline from the synthesis, and the floorplan check in CI fails when the placed die differs from the frozen one.
+After the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 The macros are placed from the data flow:
 
@@ -562,7 +565,7 @@ Each bump is fed at one point, the point on the centre line of the M9 strap of i
 ``scripts/bump_sources.tcl`` finds these points in the grid database and prints them as the ``[power]`` sources of the sign-off
 configuration. Every point lies within 5 um of its bump. The script stops when a bump has no strap of its net within 25 um (half
 the pitch), because the grid would then no longer match the array. The points must be generated again whenever the outline or the
-M9 straps change, and the outline follows the synthesis until the RTL is frozen. Note that a real bump pad spans more than one
+M9 straps change. Note that a real bump pad spans more than one
 strap, and a single point per bump therefore gives a pessimistic drop. The bumps are taken as ideal sources, and the drop in the
 bumps and the package is left out of the figure.
 

@@ -1,5 +1,7 @@
 include = "signoff/fonyod_dsc.limits.toml"
 design = "design.json"
+# The block is large (about 124,000 cells flat), so every tool of the sign-off gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/orfs/results/asap7/fonyod_dsc/base/1_2_yosys.v"

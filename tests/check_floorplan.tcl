@@ -61,6 +61,12 @@ set centre_y [expr {($bottom + $top) / 2.0}]
 set aspect [expr {($right - $left) / ($top - $bottom)}]
 check aspect_ratio [expr {abs($aspect - 4.0 / 3.0) <= 0.05}] [format "%.3f, long side east-west (4:3 is 1.333)" $aspect]
 
+# The outline was frozen with the RTL.
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+check frozen_outline [expr {abs($die_width - 274.914) < 0.001 && abs($die_height - 206.820) < 0.001}] \
+  [format "die %.3f x %.3f um (frozen at 274.914 x 206.820)" $die_width $die_height]
+
 # MACROS
 proc macro {pattern} {
   set found {}
