@@ -68,3 +68,11 @@ write_db $flow_out/5_3_eco.odb
 # REPORTS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 stage_report eco
+set stage_name eco
+source [file join [file dirname [info script]] timing_report.tcl]
+
+# PORT PATHS
+report_checks -path_delay max -corner slow -from [all_inputs] -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/input_paths.txt
+report_checks -path_delay max -corner slow -to [all_outputs] -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/output_paths.txt

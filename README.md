@@ -25,17 +25,18 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | bench | every run passes | 11 of 11 runs | `signoff --only lock,design,bench` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 18 of 20 | `signoff --only mutants` |
 | coverage of lines and branches | 90% | 99.8% and 99.8% | `signoff --only coverage` |
-| placed cells | about 50,000 | 110,937, see below | place-3 |
+| placed cells | about 50,000 | 110,937 placed, 124,261 after the tree and repair, see below | place-3, global route of cts-2 |
 | placed setup at SS, ideal clocks, scan, OCV, uncertainty | core_clk WNS no worse than -44 ps, other clocks met | core_clk +2.4 ps, others met | place-3 |
-| SLVT share | at most 25% of cells | 20.6% placed | place-3 |
-| utilization at the outline | 53% | 53.34% after the scan swap | place-3 |
+| SLVT share | at most 25% of cells | 18.8% after the tree and hold repair | cts-2 |
+| utilization at the outline | 53% | 53.34% after the scan swap; outline frozen at 274.914 x 206.820 um | place-3 |
 | scan chains | one clock each, shift through every chain | 8 chains, 18,008 flops, all shift | `make scan-shift` on place-2 |
 | no unknown control output after reset | none | none | `make xcheck` |
-| setup and hold in both modes at SS and FF, routed | met | not routed; global route had no overflow | cts-1 |
-| insertion delay per tree | 350 ps or less | core_clk 561 ps at SS on the first tree, placement estimate | cts-1 |
-| core_clk skew | 80 ps or less | 214 ps at SS on the first tree | cts-1 |
-| offset groups against plan | within 15 ps, at most 120 ps | rb_sram 24.5 ps early, lb_sram and recon_loop spread over 85 and 102 ps | cts-1 |
-| hold-fix buffers | under 10% of cell area | 6.9%, with hold still failing by 96 ps at FF | cts-1 |
+| setup and hold in both modes at SS and FF, routed | met | global route: setup -19.6 ps at SS, hold +7.0 ps at FF, no overflow; detailed routing not finished | cts-2 |
+| insertion delay per tree | 350 ps or less | core_clk 346.1 ps, fm_clk 325.1 ps at SS, placement estimate | cts-2 |
+| common core_clk arrival | 290 ps at SS | 277.6 ps, placement estimate | cts-2 |
+| core_clk skew outside the offset groups | 80 ps or less | 70.6 ps at SS, 69.7 ps at FF, placement estimate | cts-2 |
+| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -64.5 ps (plan -60), lb_sram -34.3 ps (plan -30), recon_loop +15.2 ps (plan +20), placement estimate | cts-2 |
+| hold-fix buffers | under 10% of cell area | 6.7% (1,159.9 of 17,417 um2) | cts-2 |
 | static IR drop per rail | 3% or less | not reached | |
 
 The placed design has 110,937 cells against the planned 50,000. It holds 18,050 flops, and each flop is a cell: the three
@@ -43,21 +44,32 @@ entropy decoders of an engine hold 1,776 (landing register, two-word funnel and 
 1,502, the transform store 1,008, and the link FIFO 1,600. `BLOCK_BUFFERS` is 2, because 1 gave 1938 Mpixel/s, under the goal
 (runs/block_buffers.rst). Nothing was padded or cut to change the count.
 
-The design is not signed off. The flow reaches detailed placement, and a first clock tree with its offset groups (run cts-1)
-misses the insertion, skew and hold targets; routing, GDS and the whole `signoff` run are the next work. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
+The design is not signed off. The clock trees of run cts-2 meet the insertion, skew, offset and hold-buffer targets on
+placement estimates, and global routing has no overflow. Detailed routing, the ECO, GDS and the whole `signoff` run are the
+next work, and every figure above that says placement estimate must be measured again on the routed database. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
 run yet are listed there under keys without a colon.
+
+## RTL freeze
+
+The RTL is frozen, and the outline with it: 274.914 x 206.820 um of die (56,858 um2), which 53% utilization gives with the
+frozen RTL, as the floorplan section of the specification derives. The floorplan check in CI holds the placed die to it. After
+the freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
 - Two control mutants survive the bench. The reset of `skid_valid` in `rtl/output_lane.sv` is also forced by the output
   register's own reset one cycle later, and the block tags that `rtl/reconstruction.sv` loads at `start` do not change between
   starts, so neither change reaches a port. Both stay listed; the bar of 14 of 20 holds with 18 (`signoff --only mutants`).
-- The pointer loop has 8.4 ps of setup slack after placement (place-3). Its refill select is still decoded from the
-  registered bit count inside the loop cycle; registering that decode is the next RTL change if the clock tree takes the margin.
-- SLVT is 20.6% of the placed cells (place-3), not far under the 25% limit, before the clock tree and hold repair add cells.
-- Placed hold at FF is not repaired yet (-13.3 ps on 478 core_clk endpoints with ideal clocks, place-3), by design of the flow.
-- The rate-buffer read paths have 564 ps of slack after placement (place-3), so the planned -100 ps of the `rb_sram` group is not needed for
-  setup there; its value is to be set from the routed timing, with its cost in SRAM input hold.
+- The pointer loop misses setup by up to 10.9 ps at global route (cts-2), and the block-buffer field 269 by 19.6 ps. Its
+  refill select is still decoded from the registered bit count inside the loop cycle. The RTL is frozen, so these go to the
+  ECO stage, and an RTL change needs the routed report first.
+- The clock buffers are SLVT, where the plan named LVT, which takes about 35 ps off the core_clk tree at SS (run cts-2).
+- The offsets were set from the placed slacks (-60, -30 and +20 ps), not the plan's -100, -100 and +20 ps, as the
+  specification derives. The line buffer's inputs pay the 30 ps of `lb_sram`.
+- The hold repair of cts-2 put an HB4 delay cell on the `pix0_ready` fan-out, and that port path then missed setup by 15.3 ps
+  after the tree. The repair at global route recovered it, but hold repair on port paths needs a look in the routed report.
+- The testbench does not build in Icarus as a whole (syntax Icarus 13 does not take); only Verilator runs it. The four-state
+  check has its own small bench.
 
 ## Layout of the repository
 
@@ -85,7 +97,8 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make mutants`, `make coverage` | the function checks of `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
-| `make cts route eco finish` | clock trees with offset groups, routing, ECO, fill and GDS |
+| `make cts route eco finish` | clock trees with offset groups, global and detailed routing, ECO, fill and GDS |
+| `make views` | hand-off views from the final database: netlist, abstract LEF, SPEF, SDC per mode, Liberty per mode and corner, GDS |
 | `make xcheck`, `make scan-shift` | the four-state reset check in Icarus, and the scan shift simulation of the placed netlist |
 | `make signoff` | everything to GDS, our own checks and the whole `signoff` run (hours, outside CI) |
 
