@@ -6,6 +6,18 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# CLOCK WIRE RULE
+# The tree stage gives clock nets double width and spacing on M4 to M7. Wide wires that meet standard vias break
+# the layers' rectangle-only rule, and the router was left with 575 such markers on M4 and M5 after 8 passes
+# (run route-1), so the clock nets are routed at standard width and keep the double spacing.
+create_ndr -name clock_spacing -spacing {M4:M7 *2}
+set spacing_rule [$block findNonDefaultRule clock_spacing]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule $spacing_rule
+  }
+}
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this finds nothing unless the rules change. The kit has no
 # diode cell, so only jumpers can repair.

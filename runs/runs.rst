@@ -88,6 +88,16 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - -
      - -
      - 17,417
+   * - route-1
+     - database of cts-2
+     - global route with repair, detailed routing (stopped)
+     - 124,261
+     - -19.6 (global route)
+     - -430.4 (global route)
+     - +7.0 (global route)
+     - 0
+     - 575 after 8 passes
+     - 17,272
 
 Records
 -------
@@ -330,3 +340,28 @@ specification derives (rb_sram -60, lb_sram -30, recon_loop +20 ps).
 The skew of cts-1 was the latest late arrival less the earliest early one, which counts the 5% derates twice. cts-2 and the own
 check use the mean of the early and late arrival of each pin. These figures are placement estimates; the routed figures come from
 the routed database.
+
+route-1: global route, and detailed routing stopped on rectangle-only markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass of the route stage repaired timing on the global routes and then stopped in the router's incremental mode::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (430, 65) usage=65535 limit=3300
+
+The edge count had wrapped below zero. The stage now routes the repaired placement again in full, and global routing and
+detailed routing are separate stages, so a detailed-route change restarts from the saved global route (5_1). Global routing had
+no overflow before and after repair, with M2 at 49% and M3 at 44% of their resources, and the repair left setup at -19.6 ps at SS
+(block-buffer field 269, then the dequantizer's select, the line buffer to the prediction register and the pointer loop at -7 to
+-13 ps) and hold at +7.0 ps at FF.
+
+Detailed routing converged slowly. The markers after each pass were 31,785, 4,685, 3,517, then 927, 735, 670, 608 and 575, and
+after the fourth pass nearly all were rectangle-only markers on M4 and M5::
+
+    Viol/Layer          M2     M4     V4     M5     M6
+    Metal Spacing        0      1      0      4      0
+    Rect Only            0    261      0    304      3
+
+Every ASAP7 routing layer is rectangle-only, and M4 to M7 are the clock layers, where the tree stage had set double width and
+spacing. A wide clock wire meeting a standard via forms a notch. At about 10% fewer markers a pass, the run was stopped after the
+eighth pass. The route stage now gives the clock nets a rule of double spacing at standard width before detailed routing, and
+starts again from the global route.
