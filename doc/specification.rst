@@ -659,7 +659,8 @@ The trees are built in ``flow/cts.tcl`` as follows:
   offset, and the reorder SRAMs aim at the common arrival. Chains keep the register tree free of the taps' loads.
 - The ``recon_loop`` registers on each leaf move behind a buffer of their own, sized to land 20 ps late.
 - Clock buffers are SLVT, which takes about 35 ps off the ``core_clk`` tree at SS for well under 1% of the cells. Flops stay
-  LVT. Clock nets are routed on M4 to M7 at double width and spacing.
+  LVT. Clock nets are routed on M4 to M7 at standard width and double spacing, because double-width wires broke the
+  layers' rectangle-only rule at standard vias (run route-1).
 
 SLVT is kept to 25% of cells at most, and hold-fix buffers stay under 10% of standard-cell area. Hold is repaired with the kit's
 HB delay cells, which the platform otherwise bars together with the other weak cells.
