@@ -98,6 +98,16 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - 0
      - 575 after 8 passes
      - 17,272
+   * - route-2
+     - database of cts-2, clock wires at standard width
+     - detailed routing, extracted
+     - 124,261
+     - +45.9
+     - 0
+     - -65.9 (TNS -30,920.9)
+     - 0
+     - 0
+     - 17,272
 
 Records
 -------
@@ -365,3 +375,19 @@ Every ASAP7 routing layer is rectangle-only, and M4 to M7 are the clock layers, 
 spacing. A wide clock wire meeting a standard via forms a notch. At about 10% fewer markers a pass, the run was stopped after the
 eighth pass. The route stage now gives the clock nets a rule of double spacing at standard width before detailed routing, and
 starts again from the global route.
+
+route-2: detailed routing clean
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the clock nets at standard width and double spacing, the router's markers fell from 27,005 after the first pass to 2,390,
+then 3, and to 0, and no rectangle-only marker came up. The stage's figures on extracted parasitics
+(``build/flow/reports/route.txt``)::
+
+    setup_wns_slow_ps 45.9
+    hold_wns_slow_ps -58.0
+    hold_wns_fast_ps -65.9
+    hold_tns_fast_ps -30920.9
+    router_violations 0
+
+Setup is met at both corners. Hold, which global-route estimates had put at +7.0 ps, misses at both corners, and the ECO stage
+repairs it on the extracted wires.

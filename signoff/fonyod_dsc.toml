@@ -3,10 +3,14 @@ design = "design.json"
 # The block is large (about 124,000 cells flat), so every tool of the sign-off gets three times its time-out.
 patience = 3
 
+# The final database's folder; another can be judged with -D final=FOLDER.
+[vars]
+final = "build/flow"
+
 [files]
 synth = "build/orfs/results/asap7/fonyod_dsc/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
