@@ -13,6 +13,18 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 
+# NET NAMES
+# The tree stage names a buffer's output net after the buffer, and a netlist cannot hold a wire and an instance
+# of one name, so such nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
+
 # FINAL DATABASE
 write_db $flow_out/6_final.odb
 write_def $flow_out/6_final.def
