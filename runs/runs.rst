@@ -391,3 +391,23 @@ then 3, and to 0, and no rectangle-only marker came up. The stage's figures on e
 
 Setup is met at both corners. Hold, which global-route estimates had put at +7.0 ps, misses at both corners, and the ECO stage
 repairs it on the extracted wires.
+
+The finish stage (fill, net names, GDS) was then applied to this database in a folder of its own, without the ECO, and our own
+scripts read that database (``scripts/backend_figures.tcl``)::
+
+    PASS insertion delay: worst 229.6 ps against 350 ps, common core_clk 147.4 ps against 290 ps
+    FAIL core_clk skew: 84.2 ps against 80 ps
+    FAIL offset groups: worst 108.8 ps from plan against 15 ps, out in rb_sram, lb_sram
+    PASS hold buffer area: 11737 buffers, 1197.8 um2, 6.93% of 17271.8 um2 standard-cell area against 10%
+    PASS SLVT share: 23405 of 124261 cells, 18.84% against 25%
+    PASS utilization: 56.46% of the 274.91 x 206.82 um outline against 70.0%
+
+The routed register tree is much faster than the placement estimate that the tree stage used (common arrival 147.4 ps against
+277.6 ps at SS), while the SRAM chains, whose delay is mostly in their buffers, kept theirs. The SRAMs therefore land after the
+registers: rb_sram +48.8 ps and lb_sram +28.9 ps against plans of -60 and -30 ps (``doc/skew_plan.rst``). The worst hold path
+at FF is a reconstruction register into a reorder SRAM's write data, clocked at 87.2 ps against the SRAM's 141.7 ps, with the
+SRAM's 50 ps hold on top::
+
+    u_engine1.u_row_reorder.u_sram_b.u_macro/wd_in[100]   required 196.9   arrival 131.0   slack -65.9
+
+The fix is to size the SRAM chains on extracted parasitics, in the ECO stage, ahead of the hold repair.

@@ -1,9 +1,10 @@
-# Usage: tclsh scripts/skew_table.tcl [clock_arrivals.csv] [output.rst]
+# Usage: tclsh scripts/skew_table.tcl [clock_arrivals.csv] [output.rst] [run name]
 source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] .. flow skew_plan.tcl]
 set check "skew plan table"
 set source [argument 0 build/flow/figures/clock_arrivals.csv]
 set output [argument 1 doc/skew_plan.rst]
+set run [argument 2 ""]
 set rows [read_csv $source $check]
 
 set table {}
@@ -38,8 +39,8 @@ lappend lines "Each offset group's arrival is the mean arrival at its clock pins
 lappend lines "registers outside the groups, midway between early and late. The plan is set at the slow corner, and a"
 lappend lines "routed arrival must lie within $offset_tolerance ps of it. The fast corner is shown for hold."
 lappend lines ""
-lappend lines [format "The common arrival is %.1f ps at the slow corner and %.1f ps at the fast corner." \
-                 [dict get $common slow] [dict get $common fast]]
+lappend lines [format "The common arrival is %.1f ps at the slow corner and %.1f ps at the fast corner%s." \
+                 [dict get $common slow] [dict get $common fast] [expr {$run eq "" ? "" : " (run $run)"}]]
 lappend lines ""
 set rule "============ ====== ============ ============== ============== ============"
 lappend lines $rule

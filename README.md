@@ -7,9 +7,9 @@ prediction with a line buffer, and a row reorder into raster lines. Each lane se
 carries the panel compensation engine's 256-bit table bus across the die. It is hardened flat in ASAP7 at 1.125 GHz with ten
 256x128 SRAMs, four clocks and two modes (func, shift).
 
-![placed layout](runs/layout_placed.png)
+![routed layout](runs/layout_routed.png)
 
-The picture shows run place-3 after detailed placement, 275 x 207 um: SRAMs in dark red (line-buffer walls at the west and east
+The picture shows run route-2 after detailed routing, 275 x 207 um, drawn by cell: SRAMs in dark red (line-buffer walls at the west and east
 edges, the rate-buffer pair on the north edge, the reorder SRAMs on the south edge), entropy decoders and rate buffers' logic in
 blue, dequantizer and transform in orange, reconstruction in green, reorder and lanes in purple, stream input in teal, table bus
 in pink, registers in olive. Grey is logic that synthesis left without a unit name. It is drawn by `flow/layout_boxes.tcl` and
@@ -27,16 +27,16 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | coverage of lines and branches | 90% | 99.8% and 99.8% | `signoff --only coverage` |
 | placed cells | about 50,000 | 110,937 placed, 124,261 after the tree and repair, see below | place-3, global route of cts-2 |
 | placed setup at SS, ideal clocks, scan, OCV, uncertainty | core_clk WNS no worse than -44 ps, other clocks met | core_clk +2.4 ps, others met | place-3 |
-| SLVT share | at most 25% of cells | 18.8% after the tree and hold repair | cts-2 |
+| SLVT share | at most 25% of cells | 18.84% routed | route-2, `scripts/check_slvt.tcl` |
 | utilization at the outline | 53% | 53.34% after the scan swap; outline frozen at 274.914 x 206.820 um | place-3 |
 | scan chains | one clock each, shift through every chain | 8 chains, 18,008 flops, all shift | `make scan-shift` on place-2 |
 | no unknown control output after reset | none | none | `make xcheck` |
-| setup and hold in both modes at SS and FF, routed | met | global route: setup -19.6 ps at SS, hold +7.0 ps at FF, no overflow; detailed routing not finished | cts-2 |
-| insertion delay per tree | 350 ps or less | core_clk 346.1 ps, fm_clk 325.1 ps at SS, placement estimate | cts-2 |
-| common core_clk arrival | 290 ps at SS | 277.6 ps, placement estimate | cts-2 |
-| core_clk skew outside the offset groups | 80 ps or less | 70.6 ps at SS, 69.7 ps at FF, placement estimate | cts-2 |
-| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -64.5 ps (plan -60), lb_sram -34.3 ps (plan -30), recon_loop +15.2 ps (plan +20), placement estimate | cts-2 |
-| hold-fix buffers | under 10% of cell area | 6.7% (1,159.9 of 17,417 um2) | cts-2 |
+| setup and hold in both modes at SS and FF, routed | met | flow report, extracted: setup +45.9 ps at SS; hold -65.9 ps at FF (SRAM inputs behind late SRAM clocks); 0 router markers | route-2 |
+| insertion delay per tree | 350 ps or less | core_clk 229.6 ps, fm_clk 200.6 ps at SS, routed | route-2, `scripts/check_insertion.tcl` |
+| common core_clk arrival | 290 ps at SS | 147.4 ps routed (277.6 ps estimated at the tree) | route-2 |
+| core_clk skew outside the offset groups | 80 ps or less | 84.2 ps at SS, 52.3 ps at FF, routed | route-2, `scripts/check_skew.tcl` |
+| offset groups against plan | within 15 ps, at most 120 ps | routed rb_sram +48.8 ps (plan -60), lb_sram +28.9 ps (plan -30), recon_loop +12.5 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | route-2, `scripts/check_offsets.tcl` |
+| hold-fix buffers | under 10% of cell area | 6.93% (1,197.8 of 17,271.8 um2), with hold still failing | route-2, `scripts/check_hold_area.tcl` |
 | static IR drop per rail | 3% or less | not reached | |
 
 The placed design has 110,937 cells against the planned 50,000. It holds 18,050 flops, and each flop is a cell: the three
@@ -44,9 +44,11 @@ entropy decoders of an engine hold 1,776 (landing register, two-word funnel and 
 1,502, the transform store 1,008, and the link FIFO 1,600. `BLOCK_BUFFERS` is 2, because 1 gave 1938 Mpixel/s, under the goal
 (runs/block_buffers.rst). Nothing was padded or cut to change the count.
 
-The design is not signed off. The clock trees of run cts-2 meet the insertion, skew, offset and hold-buffer targets on
-placement estimates, and global routing has no overflow. Detailed routing, the ECO, GDS and the whole `signoff` run are the
-next work, and every figure above that says placement estimate must be measured again on the routed database. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
+The design is not signed off. It is routed with no router marker (run route-2) and streamed to GDS, and setup is met on
+extracted wires. The placement estimates that sized the trees put the common core_clk arrival at 277.6 ps, but routed it is
+147.4 ps, while the buffer chains that clock the SRAMs kept their delay. The SRAMs now land 29 to 49 ps after the registers
+instead of before them, which breaks hold on the SRAM inputs at FF (-65.9 ps) and the offset plan. Shortening those chains on
+extracted parasitics, in the ECO stage, is the next work. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
 run yet are listed there under keys without a colon.
 
 ## RTL freeze
@@ -60,9 +62,8 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 - Two control mutants survive the bench. The reset of `skid_valid` in `rtl/output_lane.sv` is also forced by the output
   register's own reset one cycle later, and the block tags that `rtl/reconstruction.sv` loads at `start` do not change between
   starts, so neither change reaches a port. Both stay listed; the bar of 14 of 20 holds with 18 (`signoff --only mutants`).
-- The pointer loop misses setup by up to 10.9 ps at global route (cts-2), and the block-buffer field 269 by 19.6 ps. Its
-  refill select is still decoded from the registered bit count inside the loop cycle. The RTL is frozen, so these go to the
-  ECO stage, and an RTL change needs the routed report first.
+- The pointer loop and the block-buffer field 269 missed setup by up to 20 ps at global route (cts-2); on extracted wires
+  after detailed routing setup is met by 45.9 ps (route-2), so no RTL change was made.
 - The clock buffers are SLVT, where the plan named LVT, which takes about 35 ps off the core_clk tree at SS (run cts-2).
 - The offsets were set from the placed slacks (-60, -30 and +20 ps), not the plan's -100, -100 and +20 ps, as the
   specification derives. The line buffer's inputs pay the 30 ps of `lb_sram`.
