@@ -108,6 +108,16 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - 0
      - 0
      - 17,272
+   * - eco-1
+     - database of route-2
+     - ECO repair on extracted wires, stopped in detailed routing
+     - 124,261
+     - +45.9 (before)
+     - 0
+     - -65.9 after repair
+     - -
+     - -
+     - 17,272
 
 Records
 -------
@@ -411,3 +421,16 @@ SRAM's 50 ps hold on top::
     u_engine1.u_row_reorder.u_sram_b.u_macro/wd_in[100]   required 196.9   arrival 131.0   slack -65.9
 
 The fix is to size the SRAM chains on extracted parasitics, in the ECO stage, ahead of the hold repair.
+
+eco-1: hold repair on extracted wires, stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage read route-2, extracted, found no setup violation and 1,260 hold violations at FF, and its hold repair resized
+194 cells and inserted no buffer::
+
+    final |     194 |       0 |            0 |    +0.4% | -65.874 | -852.258 | u_engine1.u_row_reorder.u_sram_b.u_macro/wd_in[100]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Total hold slack went from -30,920.9 to -852.3 ps, and what is left are the SRAM inputs behind the late SRAM clocks of route-2.
+The stage then re-routed 2,292 touched nets and was stopped during that detailed route, to free memory for the sign-off run on
+route-2. Buffers on 128-bit write-data buses cannot stand in for 60 ps of clock, so the next ECO shortens the SRAM chains first.
