@@ -434,3 +434,44 @@ The ECO stage read route-2, extracted, found no setup violation and 1,260 hold v
 Total hold slack went from -30,920.9 to -852.3 ps, and what is left are the SRAM inputs behind the late SRAM clocks of route-2.
 The stage then re-routed 2,292 touched nets and was stopped during that detailed route, to free memory for the sign-off run on
 route-2. Buffers on 128-bit write-data buses cannot stand in for 60 ps of clock, so the next ECO shortens the SRAM chains first.
+
+signoff-1: first whole sign-off run, on route-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fonyod_dsc.toml -D final=FOLDER -j 5 --record`` ran on the route-2 database after the finish stage (fill,
+net names, GDS), without the ECO, whose run (eco-1) was stopped. It took about an hour next to the ECO. Results, by check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, design, size, bench (11 runs), coverage, mutants, gatesim (synthesized and final netlists), equiv, structure,
+       crossings, placement, macros, grid, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions
+   * - N/A
+     - antenna (the kit has no antenna rules), frozen, rebuilt
+   * - fail
+     - slack, electrical, clocks, rtl; routing and record are in the table below when the run ends
+
+The misses, from the sign-off's own lines::
+
+    fail hold/func/FF: -0.010852 ns (at least 0), u_engine1.u_entropy.u_rate_control.fullness[11]$_DFFE_PP_/QN to
+         u_register_file.chunk_words[1]$_SDFFE_PN0P_/SI; 20 of 38213 endpoints miss, by 0.07053 ns in all
+    fail slew/func/SS: 25 pins over; worst _194280_/A2 0.3298 ns (at most 0.32)
+    fail slew/func/TT: 128.59 ps (at most 60), u_table_bus.out_data[93]$_DFF_P_/CLK; 263 of 18050 pins over
+    fail registers: 1348 of 17221 registers' next states differ from the RTL
+
+- Setup is met in both modes at SS and FF. Hold misses by 10.9 ps at most, on 20 scan inputs of short segments, which the
+  stopped ECO had begun to repair. The flow's own report had shown -65.9 ps on the reorder SRAMs' write data, which the
+  sign-off does not show; the two timings are not reconciled yet.
+- Slew misses the 320 ps limit by under 10 ps on 25 data pins at SS.
+- The clock-pin slew limit at TT (60 ps) fails on 263 pins, worst on the table bus, whose hand-built ``fm_clk`` leaves drive
+  20 registers each.
+- The rtl check could not pair 1,268 RTL registers with netlist registers of the same name, found 80 that differ (the
+  reconstruction's ``above`` row behind the line-buffer read data) and left 11 undecided. Equivalence of the final and
+  synthesized netlists and every gate-level run pass, so the cause is more likely in the names and the SRAM model than in the
+  logic, and it is traced next.
+- Static IR drop with feed points at the 50 um bump pitch: VDD 2.13% (worst beside the west line-buffer wall), VSS 2.22%,
+  against 3%. Under the rate-buffer cluster (R11) the worst is 1.79% on VDD and 2.22% on VSS, the block's worst VSS point.
+- DRC found no marker beyond a stock block's, LVS traced every pin and port, and the gate-level runs passed from every start.

@@ -31,13 +31,13 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | utilization at the outline | 53% | 53.34% after the scan swap; outline frozen at 274.914 x 206.820 um | place-3 |
 | scan chains | one clock each, shift through every chain | 8 chains, 18,008 flops, all shift | `make scan-shift` on place-2 |
 | no unknown control output after reset | none | none | `make xcheck` |
-| setup and hold in both modes at SS and FF, routed | met | flow report, extracted: setup +45.9 ps at SS; hold -65.9 ps at FF (SRAM inputs behind late SRAM clocks); 0 router markers | route-2 |
+| setup and hold in both modes at SS and FF, routed | met | setup met in both modes at both corners; hold -10.9 ps at FF on 20 of 38,213 endpoints (scan inputs) | signoff-1 on route-2 |
 | insertion delay per tree | 350 ps or less | core_clk 229.6 ps, fm_clk 200.6 ps at SS, routed | route-2, `scripts/check_insertion.tcl` |
 | common core_clk arrival | 290 ps at SS | 147.4 ps routed (277.6 ps estimated at the tree) | route-2 |
 | core_clk skew outside the offset groups | 80 ps or less | 84.2 ps at SS, 52.3 ps at FF, routed | route-2, `scripts/check_skew.tcl` |
 | offset groups against plan | within 15 ps, at most 120 ps | routed rb_sram +48.8 ps (plan -60), lb_sram +28.9 ps (plan -30), recon_loop +12.5 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | route-2, `scripts/check_offsets.tcl` |
 | hold-fix buffers | under 10% of cell area | 6.93% (1,197.8 of 17,271.8 um2), with hold still failing | route-2, `scripts/check_hold_area.tcl` |
-| static IR drop per rail | 3% or less | not reached | |
+| static IR drop per rail | 3% or less | VDD 2.13%, VSS 2.22%, fed at the 50 um bump pitch; rate-buffer cluster 1.79% and 2.22% | signoff-1 on route-2 |
 
 The placed design has 110,937 cells against the planned 50,000. It holds 18,050 flops, and each flop is a cell: the three
 entropy decoders of an engine hold 1,776 (landing register, two-word funnel and aligned window), the two block-buffer entries
@@ -48,7 +48,9 @@ The design is not signed off. It is routed with no router marker (run route-2) a
 extracted wires. The placement estimates that sized the trees put the common core_clk arrival at 277.6 ps, but routed it is
 147.4 ps, while the buffer chains that clock the SRAMs kept their delay. The SRAMs now land 29 to 49 ps after the registers
 instead of before them, which breaks hold on the SRAM inputs at FF (-65.9 ps) and the offset plan. Shortening those chains on
-extracted parasitics, in the ECO stage, is the next work. Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
+extracted parasitics, in the ECO stage, is the next work. The first whole sign-off run (signoff-1, on route-2 without the
+ECO) passes drc, lvs, ir, power, gatesim, equiv, crossings and the rest, and fails on hold (20 scan inputs, -10.9 ps), slew
+(25 pins, under 10 ps over), clock-pin slew on the table-bus tree and the rtl check (runs/runs.rst). Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
 run yet are listed there under keys without a colon.
 
 ## RTL freeze
