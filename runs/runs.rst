@@ -118,6 +118,16 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - -
      - -
      - 17,272
+   * - signoff-1
+     - route-2 after the finish stage, no ECO
+     - whole sign-off run
+     - 124,261
+     - +0.96 (sign-off)
+     - 0
+     - -10.9 (sign-off)
+     - -
+     - 0
+     - 17,272
 
 Records
 -------
@@ -448,11 +458,12 @@ net names, GDS), without the ECO, whose run (eco-1) was stopped. It took about a
      - checks
    * - pass
      - lock, design, size, bench (11 runs), coverage, mutants, gatesim (synthesized and final netlists), equiv, structure,
-       crossings, placement, macros, grid, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions
+       crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions,
+       goals
    * - N/A
      - antenna (the kit has no antenna rules), frozen, rebuilt
    * - fail
-     - slack, electrical, clocks, rtl; routing and record are in the table below when the run ends
+     - slack, electrical, clocks, rtl
 
 The misses, from the sign-off's own lines::
 
@@ -474,4 +485,11 @@ The misses, from the sign-off's own lines::
   logic, and it is traced next.
 - Static IR drop with feed points at the 50 um bump pitch: VDD 2.13% (worst beside the west line-buffer wall), VSS 2.22%,
   against 3%. Under the rate-buffer cluster (R11) the worst is 1.79% on VDD and 2.22% on VSS, the block's worst VSS point.
-- DRC found no marker beyond a stock block's, LVS traced every pin and port, and the gate-level runs passed from every start.
+- DRC found no marker beyond a stock block's, LVS traced every pin and port, the router's checker found no marker, and the
+  gate-level runs passed from every start.
+- Figures, written to ``runs/signoff.csv`` by ``--record``: power 101.97 mW on the workload, setup slack +0.96 ps, hold slack
+  -10.9 ps, 832,976 um of signal wire, 17,271.8 um2 of cells, 111,919 synthesized cells.
+
+The verdict line read ``SIGNOFF FAIL``, because the pending list still held rows for checks that then passed, and the command
+fails a row with nothing left under it. Those rows are removed, and four rows remain (slack, electrical, clocks, rtl), with the
+two own rows for skew and offsets. ``runs/signoff1_summary.txt`` keeps the check lines of the run.
