@@ -47,11 +47,13 @@ entropy decoders of an engine hold 1,776 (landing register, two-word funnel and 
 The design is not signed off. It is routed with no router marker (run route-2) and streamed to GDS, and setup is met on
 extracted wires. The placement estimates that sized the trees put the common core_clk arrival at 277.6 ps, but routed it is
 147.4 ps, while the buffer chains that clock the SRAMs kept their delay. The SRAMs now land 29 to 49 ps after the registers
-instead of before them, which breaks hold on the SRAM inputs at FF (-65.9 ps) and the offset plan. Shortening those chains on
+instead of before them, which breaks the offset plan, and the flow's own report shows -65.9 ps of hold on the SRAM inputs at FF
+(the sign-off's timing does not show that miss, and the two are not reconciled yet). Shortening those chains on
 extracted parasitics, in the ECO stage, is the next work. The first whole sign-off run (signoff-1, on route-2 without the
 ECO) passes drc, lvs, ir, power, gatesim, equiv, crossings and the rest, and fails on hold (20 scan inputs, -10.9 ps), slew
-(25 pins, under 10 ps over), clock-pin slew on the table-bus tree and the rtl check (runs/runs.rst). Open items stand in [signoff/pending](signoff/pending), and our own checks that have not
-run yet are listed there under keys without a colon.
+(25 pins, under 10 ps over), clock-pin slew on the table-bus tree and the rtl check (runs/runs.rst). Setup is met with
+0.96 ps to spare, and the workload draws 101.97 mW (runs/signoff.csv). Open items stand in [signoff/pending](signoff/pending), and our own checks that
+fail are listed there under keys without a colon.
 
 ## RTL freeze
 
