@@ -493,3 +493,6 @@ The misses, from the sign-off's own lines::
 The verdict line read ``SIGNOFF FAIL``, because the pending list still held rows for checks that then passed, and the command
 fails a row with nothing left under it. Those rows are removed, and four rows remain (slack, electrical, clocks, rtl), with the
 two own rows for skew and offsets. ``runs/signoff1_summary.txt`` keeps the check lines of the run.
+
+After the run, ``make scan-shift`` on the same database shifted 256 bits through each of the 8 chains (18,038 scan flops,
+none off a chain) in Icarus and passed, and ``make xcheck`` passed (2,118 core_clk cycles, no unknown control output).

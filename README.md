@@ -29,7 +29,7 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | placed setup at SS, ideal clocks, scan, OCV, uncertainty | core_clk WNS no worse than -44 ps, other clocks met | core_clk +2.4 ps, others met | place-3 |
 | SLVT share | at most 25% of cells | 18.84% routed | route-2, `scripts/check_slvt.tcl` |
 | utilization at the outline | 53% | 53.34% after the scan swap; outline frozen at 274.914 x 206.820 um | place-3 |
-| scan chains | one clock each, shift through every chain | 8 chains, 18,008 flops, all shift | `make scan-shift` on place-2 |
+| scan chains | one clock each, shift through every chain | 8 chains, 18,038 flops, all shift on the routed and filled netlist | `make scan-shift` on route-2 after the finish stage |
 | no unknown control output after reset | none | none | `make xcheck` |
 | setup and hold in both modes at SS and FF, routed | met | setup met in both modes at both corners; hold -10.9 ps at FF on 20 of 38,213 endpoints (scan inputs) | signoff-1 on route-2 |
 | insertion delay per tree | 350 ps or less | core_clk 229.6 ps, fm_clk 200.6 ps at SS, routed | route-2, `scripts/check_insertion.tcl` |
