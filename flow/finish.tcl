@@ -15,15 +15,9 @@ check_placement -verbose
 
 # NET NAMES
 # The tree stage names a buffer's output net after the buffer, and a netlist cannot hold a wire and an instance
-# of one name, so such nets take a suffix.
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
-puts "nets renamed: $renamed"
+# of one name, so such nets take a suffix (done by the ECO stage already, so normally none is left).
+source [file join [file dirname [info script]] parasitics.tcl]
+rename_instance_nets
 
 # FINAL DATABASE
 write_db $flow_out/6_final.odb
@@ -62,5 +56,5 @@ exec klayout -zz -rd gds=$flow_out/6_final.gds -rd layers=$platform/KLayout/asap
   -rd png=$flow_out/6_final.png -r [file join [file dirname [info script]] layout_image.py] >@stdout 2>@stderr
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+annotate_parasitics $flow_out/6_final.spef
 stage_report finish

@@ -34,7 +34,8 @@ write_db $flow_out/5_2_route.odb
 
 # REPORTS
 # Extraction drops the router's patches, so it comes after the database is written.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] parasitics.tcl]
+annotate_parasitics $flow_out/5_2_route.spef
 stage_report route
 set violations [regexp -all -line {^\s*violation type:} [exec cat $flow_out/reports/route_drc.rpt]]
 set report [open $flow_out/reports/route.txt a]

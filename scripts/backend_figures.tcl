@@ -26,7 +26,8 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  source flow/parasitics.tcl
+  annotate_parasitics $figures/extracted.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
