@@ -1,14 +1,14 @@
 BACKEND_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CLOCK_TCL    = $(BACKEND_DIR)/skew_plan.tcl $(BACKEND_DIR)/clock_arrival.tcl
-REPORT_TCL   = $(BACKEND_DIR)/stage_report.tcl
+REPORT_TCL   = $(BACKEND_DIR)/stage_report.tcl $(BACKEND_DIR)/parasitics.tcl
 FIGURES      = $(FLOW_OUT)/figures
 CHECKS       = $(PROJECT_ROOT)/scripts
 
 .PHONY: cts route eco finish views backend-checks
 
 # The stages after placement run on 8 threads, fixed so that they repeat exactly.
-$(FLOW_OUT)/4_1_cts.odb $(FLOW_OUT)/5_1_global_route.odb $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_eco.odb \
-  $(FLOW_OUT)/6_final.odb: NUM_CORES := 8
+$(FLOW_OUT)/4_1_cts.odb $(FLOW_OUT)/5_1_global_route.odb $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_eco_placed.odb \
+  $(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/6_final.odb: NUM_CORES := 8
 
 $(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/3_2_place.odb $(BACKEND_DIR)/cts.tcl $(CLOCK_TCL) $(REPORT_TCL)
 	$(call stage,cts)
@@ -19,8 +19,17 @@ $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/4_1_cts.odb $(BACKEND_DIR)/global_
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(BACKEND_DIR)/route.tcl $(REPORT_TCL)
 	$(call stage,route)
 
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(BACKEND_DIR)/eco.tcl $(REPORT_TCL)
+# The clock-pin slew is judged at TT in a session of its own, before the ECO (the drivers that it mends) and after it.
+$(FLOW_OUT)/5_3_eco_placed.odb: $(FLOW_OUT)/5_2_route.odb $(BACKEND_DIR)/eco.tcl $(BACKEND_DIR)/eco_clock.tcl $(CLOCK_TCL) \
+  $(REPORT_TCL)
+	$(call stage,eco_clock)
 	$(call stage,eco)
+
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_3_eco_placed.odb $(BACKEND_DIR)/eco_route.tcl $(BACKEND_DIR)/eco_clock.tcl $(REPORT_TCL)
+	$(call stage,eco_route)
+	cd $(PROJECT_ROOT) && FLOW_OUT=$(FLOW_OUT) ECO_DATABASE=$@ ECO_CLOCK_REPORT=$(FLOW_OUT)/reports/eco_clock_after.txt \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(BACKEND_DIR)/eco_clock.tcl > $(FLOW_OUT)/logs/eco_clock_after.log 2>&1 || \
+	  { tail -n 30 $(FLOW_OUT)/logs/eco_clock_after.log; exit 1; }
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_3_eco.odb $(BACKEND_DIR)/finish.tcl $(BACKEND_DIR)/layout_image.py $(REPORT_TCL)
 	$(call stage,finish)

@@ -2,16 +2,222 @@ set ::clock_tree_built 1
 set stage_input $::env(FLOW_OUT)/5_2_route.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] skew_plan.tcl]
+source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set_routing_layers -signal M2-M7 -clock M4-M7
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+annotate_parasitics $flow_out/5_2_route.spef
 stage_report eco_before
 
 # CELLS BEFORE THE ROUND
-# Each instance's master and place, so that new, resized and moved cells can be found afterwards.
+# Each instance's master and place, so that new, resized and moved cells can be found afterwards. Nets whose pins
+# change without a change of their cells are collected in edited_nets.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set edited_nets {}
+
+proc iterm_xy {iterm} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+proc sink_arrival {iterm} {
+  return [mean [clock_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow]]
+}
+
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Mean slow-corner arrival of the core_clk registers outside the offset groups, as the skew scripts take it
+proc common_arrival {} {
+  global skew_plan
+  set values {}
+  foreach pin [clock_sinks core_clk] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[offset_group [get_full_name $pin] $skew_plan] ne ""} continue
+    lappend values [mean [clock_arrival $pin slow]]
+  }
+  return [mean $values]
+}
+
+# CLOCK-PIN SLEW
+# The TT session (eco_clock.tcl) lists each clock driver with a sink over 56 ps. A clock gate takes the next size.
+# A buffer that is not the largest, with its worst sink up to 75 ps, takes the next size too. A buffer over that,
+# where the wire is most of the slew, or one that is already the largest, is split: a copy of the same size,
+# driven from the same net, takes the half of the sinks on the far side of the longer axis and stands on the
+# register nearest their centre.
+set next_size {
+  ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
+  BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx6f BUFx6f BUFx8 BUFx8 BUFx12 BUFx12 BUFx16f BUFx16f BUFx24
+}
+set resized 0
+set split 0
+set list_file $flow_out/reports/eco_clock_drivers.txt
+if {![file exists $list_file]} {
+  error "no clock driver list $list_file"
+}
+foreach line [split [exec cat $list_file] \n] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  set fields [regexp -inline -all {\S+} $line]
+  if {[llength $fields] != 4} {
+    error "clock driver list: line not understood: $line"
+  }
+  lassign $fields name master slew count
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock driver $name not found"
+  }
+  regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> base flavour
+  set bigger [expr {[dict exists $next_size $base] ? "[dict get $next_size $base]_$flavour" : ""}]
+  if {[string match ICG* $base] || ($bigger ne "" && $slew <= 75.0)} {
+    if {$bigger eq ""} {
+      error "clock driver $name ($master): no larger size"
+    }
+    $inst swapMaster [$db findMaster $bigger]
+    incr resized
+    puts [format "clock slew: %s %s to %s (%.1f ps at TT)" $name $master $bigger $slew]
+    continue
+  }
+  set out [[$inst findITerm Y] getNet]
+  set points [lmap iterm [net_sinks $out] {list $iterm {*}[iterm_xy $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [iterm_xy [$inst findITerm Y]] bx by
+  set low [lrange $sorted 0 [expr {$half - 1}]]
+  set high [lrange $sorted $half end]
+  set low_mean [mean [lmap point $low {lindex $point $axis}]]
+  set high_mean [mean [lmap point $high {lindex $point $axis}]]
+  set own [expr {$axis == 1 ? $bx : $by}]
+  set far [expr {abs($low_mean - $own) > abs($high_mean - $own) ? $low : $high}]
+  set cx [mean [lmap point $far {lindex $point 1}]]
+  set cy [mean [lmap point $far {lindex $point 2}]]
+  set nearest [lindex [lsort -real -index 1 [lmap point $far {
+    list [lindex $point 0] [expr {hypot([lindex $point 1] - $cx, [lindex $point 2] - $cy)}]}]] 0 0]
+  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_eco]
+  $copy setLocation {*}[[$nearest getInst] getLocation]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${name}_eco_net]
+  $copy_net setSigType CLOCK
+  if {[$out getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$out getNonDefaultRule]
+  }
+  [$copy findITerm Y] connect $copy_net
+  foreach point $far {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lappend edited_nets $out
+  incr split
+  puts [format "clock slew: %s (%s) split, %d of %d sinks to %s_eco (%.1f ps at TT)" $name $master \
+          [llength $far] [llength $points] $name $slew]
+}
+puts "clock slew: $resized drivers resized, $split split"
+
+# SRAM BRANCHES
+# The branches were sized on placement estimates. Each SRAM's routed arrival is held against its target (the
+# common arrival, plus its group's offset), and a branch more than 10 ps off loses or gains whole stages: a
+# stage is bypassed where its neighbours stand closest together, and a stage is added ahead of the last one.
+update_arrivals
+set common [common_arrival]
+puts [format "common core_clk arrival before the branch trim: %.1f ps" $common]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set last [[[$pin getNet] getFirstOutput] getInst]
+  if {![regexp {^(clk_(rb_sram|lb_sram|common)_\d+)_(\d+)$} [$last getName] -> chain group count]} {
+    error "SRAM [$inst getName]: clock from [$last getName], not a branch"
+  }
+  set stages {}
+  for {set stage 0} {[set buffer [$block findInst ${chain}_$stage]] ne "NULL"} {incr stage} {
+    lappend stages $buffer
+  }
+  set target [expr {$group eq "common" ? $common : $common + [dict get $skew_plan $group offset]}]
+  set arrival [sink_arrival $pin]
+  set error [expr {$arrival - $target}]
+  set outputs [lmap buffer $stages {sink_arrival [$buffer findITerm A]}]
+  set step [expr {[llength $stages] > 2 ?
+                  ([lindex $outputs end-1] - [lindex $outputs 0]) / ([llength $stages] - 2) : 20.0}]
+  set change [expr {abs($error) > 10.0 ? round($error / $step) : 0}]
+  puts [format "SRAM %s: %s, %d stages of %.1f ps, %.1f ps against %.1f, %+d stages" [$inst getName] $chain \
+          [llength $stages] $step $arrival $target [expr {-$change}]]
+  # Bypass: the stages between the first and the last whose input driver and output load stand closest
+  for {set removed 0} {$removed < $change} {incr removed} {
+    set best ""
+    for {set index 1} {$index < [llength $stages] - 1} {incr index} {
+      set stage [lindex $stages $index]
+      lassign [iterm_xy [[lindex $stages [expr {$index - 1}]] findITerm Y]] x1 y1
+      lassign [iterm_xy [[lindex $stages [expr {$index + 1}]] findITerm A]] x2 y2
+      set span [expr {hypot($x2 - $x1, $y2 - $y1)}]
+      if {$best eq "" || $span < [lindex $best 1]} {
+        set best [list $index $span]
+      }
+    }
+    if {$best eq ""} {
+      error "SRAM [$inst getName]: branch $chain has no stage left to bypass"
+    }
+    set index [lindex $best 0]
+    set stage [lindex $stages $index]
+    set in [[$stage findITerm A] getNet]
+    set out [[$stage findITerm Y] getNet]
+    set load [[lindex $stages [expr {$index + 1}]] findITerm A]
+    set stage_name [$stage getName]
+    $load disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $out
+    $load connect $in
+    lappend edited_nets $in
+    set stages [lreplace $stages $index $index]
+    puts "  bypassed $stage_name"
+  }
+  # Added stages: a buffer of the branch's stage size at the last stage, driving it
+  for {set added 0} {$added < -$change} {incr added} {
+    set last [lindex $stages end]
+    set in [[$last findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[lindex $stages 0] getMaster] ${chain}_eco_$added]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    [$last findITerm A] disconnect
+    [$buffer findITerm A] connect $in
+    set net [odb::dbNet_create $block ${chain}_eco_${added}_net]
+    $net setSigType CLOCK
+    if {[$in getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$in getNonDefaultRule]
+    }
+    [$buffer findITerm Y] connect $net
+    [$last findITerm A] connect $net
+    lappend edited_nets $in
+    puts "  added ${chain}_eco_$added"
+  }
+}
+update_arrivals
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts [format "SRAM %s: %.1f ps after the trim (new wires not yet extracted)" [$inst getName] \
+            [sink_arrival [$inst findITerm clk]]]
+  }
 }
 
 # REPAIR
@@ -51,6 +257,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $edited_nets {
+  if {![catch {$net getName} name]} {
+    dict set touched $name $net
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -59,20 +270,4 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $flow_out/reports/congestion_eco.rpt
 
-# DETAILED ROUTE
-if {[dict size $touched]} {
-  detailed_route -output_drc $flow_out/reports/eco_drc.rpt -verbose 1
-}
-write_db $flow_out/5_3_eco.odb
-
-# REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-stage_report eco
-set stage_name eco
-source [file join [file dirname [info script]] timing_report.tcl]
-
-# PORT PATHS
-report_checks -path_delay max -corner slow -from [all_inputs] -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $report_dir/input_paths.txt
-report_checks -path_delay max -corner slow -to [all_outputs] -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $report_dir/output_paths.txt
+write_db $flow_out/5_3_eco_placed.odb
