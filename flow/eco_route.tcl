@@ -1,5 +1,7 @@
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_OUT)/5_3_eco_placed.odb
+# ECO_ROUND names the database pair: 5_3_eco (first round) or 5_4_fix (second)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "5_3_eco"}]
+set stage_input $::env(FLOW_OUT)/${round}_placed.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
@@ -21,18 +23,18 @@ foreach net [$block getNets] {
 puts "eco route: wires of $removed nets removed"
 
 # DETAILED ROUTE
-detailed_route -output_drc $flow_out/reports/eco_drc.rpt -verbose 1
-write_db $flow_out/5_3_eco.odb
+set stage_name [expr {$round eq "5_3_eco" ? "eco" : "eco_fix"}]
+detailed_route -output_drc $flow_out/reports/${stage_name}_drc.rpt -verbose 1
+write_db $flow_out/$round.odb
 
 # REPORTS
-annotate_parasitics $flow_out/5_3_eco.spef
-stage_report eco
-set violations [regexp -all -line {^\s*violation type:} [exec cat $flow_out/reports/eco_drc.rpt]]
-set report [open $flow_out/reports/eco.txt a]
+annotate_parasitics $flow_out/$round.spef
+stage_report $stage_name
+set violations [regexp -all -line {^\s*violation type:} [exec cat $flow_out/reports/${stage_name}_drc.rpt]]
+set report [open $flow_out/reports/$stage_name.txt a]
 puts $report "router_violations $violations"
 close $report
 puts "router_violations $violations"
-set stage_name eco
 source [file join [file dirname [info script]] timing_report.tcl]
 
 # PORT PATHS
