@@ -662,5 +662,13 @@ The trees are built in ``flow/cts.tcl`` as follows:
   LVT. Clock nets are routed on M4 to M7 at standard width and double spacing, because double-width wires broke the
   layers' rectangle-only rule at standard vias (run route-1).
 
+The ECO stage times the routed database on its extracted parasitics and corrects the trees where routing moved them:
+
+- Each SRAM chain whose routed arrival is more than 10 ps from its target loses or gains whole stages. A stage is bypassed
+  where its neighbours stand closest together.
+- The clock-pin slew limit of 60 ps holds at TT, which the two-corner sessions do not time, so a session with the TT libraries
+  alone lists every clock driver with a sink over 56 ps. A clock gate takes the next size, and so does a leaf buffer up to 75 ps.
+  A slower leaf, where the wire makes most of the slew, or one that is already a BUFx24, is split in two along its longer side.
+
 SLVT is kept to 25% of cells at most, and hold-fix buffers stay under 10% of standard-cell area. Hold is repaired with the kit's
 HB delay cells, which the platform otherwise bars together with the other weak cells.

@@ -25,6 +25,10 @@ puts "eco route: wires of $removed nets removed"
 # DETAILED ROUTE
 set stage_name [expr {$round eq "5_3_eco" ? "eco" : "eco_fix"}]
 detailed_route -output_drc $flow_out/reports/${stage_name}_drc.rpt -verbose 1
+set open_nets [unrouted_nets]
+if {[llength $open_nets]} {
+  error "[llength $open_nets] nets left unrouted: [lrange $open_nets 0 9]"
+}
 write_db $flow_out/$round.odb
 
 # REPORTS

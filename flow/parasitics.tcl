@@ -55,3 +55,16 @@ proc annotate_parasitics {spef {corners {slow fast}} {allowed 400}} {
     error "parasitics: $missing drivers unannotated and $partial partially, more than $allowed"
   }
 }
+
+# Signal nets of two or more pins that carry no wire. The detailed router leaves a net without guides unrouted and
+# says nothing, and two split clock leaves of run eco-2 stayed open that way.
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}

@@ -30,11 +30,15 @@ if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
 # DETAILED ROUTE
 # The layers come from set_routing_layers above.
 detailed_route -output_drc $flow_out/reports/route_drc.rpt -save_guide_updates -verbose 1
+source [file join [file dirname [info script]] parasitics.tcl]
+set open_nets [unrouted_nets]
+if {[llength $open_nets]} {
+  error "[llength $open_nets] nets left unrouted: [lrange $open_nets 0 9]"
+}
 write_db $flow_out/5_2_route.odb
 
 # REPORTS
 # Extraction drops the router's patches, so it comes after the database is written.
-source [file join [file dirname [info script]] parasitics.tcl]
 annotate_parasitics $flow_out/5_2_route.spef
 stage_report route
 set violations [regexp -all -line {^\s*violation type:} [exec cat $flow_out/reports/route_drc.rpt]]

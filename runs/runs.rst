@@ -102,19 +102,19 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - database of cts-2, clock wires at standard width
      - detailed routing, extracted
      - 124,261
-     - +45.9
+     - +1.0 (first read as +45.9, without wire parasitics)
      - 0
-     - -65.9 (TNS -30,920.9)
+     - -10.9 (first read as -65.9, without wire parasitics)
      - 0
      - 0
      - 17,272
    * - eco-1
      - database of route-2
-     - ECO repair on extracted wires, stopped in detailed routing
+     - ECO repair, stopped in detailed routing (timer without wire parasitics)
      - 124,261
-     - +45.9 (before)
+     - +45.9 (before, without wire parasitics)
      - 0
-     - -65.9 after repair
+     - -65.9 after repair (without wire parasitics)
      - -
      - -
      - 17,272
@@ -128,6 +128,26 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - -
      - 0
      - 17,272
+   * - eco-2
+     - database of route-2
+     - ECO (clock trim, clock-pin slew, repair), full detailed re-route
+     - 124,374
+     - -40.9
+     - -485.1
+     - +0.4
+     - -
+     - 0
+     - 17,286
+   * - signoff-2
+     - eco-2 after the finish stage
+     - whole sign-off run
+     - 124,374
+     - -40.9 (sign-off)
+     - -
+     - -2.9 (sign-off)
+     - -
+     - 0
+     - 17,286
 
 Records
 -------
@@ -496,3 +516,136 @@ two own rows for skew and offsets. ``runs/signoff1_summary.txt`` keeps the check
 
 After the run, ``make scan-shift`` on the same database shifted 256 bits through each of the 8 chains (18,038 scan flops,
 none off a chain) in Icarus and passed, and ``make xcheck`` passed (2,118 core_clk cycles, no unknown control output).
+
+route-2 read again: wire parasitics in the timer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's figures on route-2 and the sign-off's disagreed: hold -65.9 ps against -10.9 ps at FF, and setup +45.9 ps against
++0.96 ps at SS. ``report_parasitic_annotation`` on the route stage's session explained it::
+
+    Found 125995 unannotated drivers.
+
+``extract_parasitics`` fills the database's RC network but annotates nothing in the timer, so the route and ECO stages and our
+clock scripts had timed every routed wire as ideal. Written as SPEF and read back at both corners, 948 drivers stayed partly
+annotated: the tree stage names each buffer's output net after the buffer, and the SPEF name map cannot tell the two apart. The
+finish stage had already renamed such nets for the netlist, so the sign-off's own extraction was complete. Every routed stage
+now renames them first, extracts, writes SPEF and reads it back (``flow/parasitics.tcl``), and stops if more than 400 drivers
+stay unannotated. On route-2, 224 remain, all of them dummy loads of the register tree and unused ports.
+
+Read again this way, route-2 gives the sign-off's slack (setup +1.0 ps at SS, hold -10.9 ps at FF), and our clock scripts
+(``scripts/backend_figures.tcl`` on ``5_2_route.odb``) give::
+
+    PASS insertion delay: worst 324.0 ps against 350 ps, common core_clk 250.7 ps against 290 ps
+    PASS core_clk skew: 73.0 ps against 80 ps
+    rb_sram      2 pins, planned  -60 ps, routed  -44.0 ps, off by 16.0 ps
+    lb_sram      4 pins, planned  -30 ps, routed  -27.2 ps, off by 2.8 ps
+    recon_loop 600 pins, planned   20 ps, routed   11.4 ps, off by 8.6 ps
+    FAIL offset groups: worst 16.0 ps from plan against 15 ps, out in rb_sram
+
+So the routed register tree is not faster than the placement estimate (250.7 ps against 277.6 ps), and the SRAM chains are close
+to plan. What the route-2 and eco-1 sections above say about a 147.4 ps common arrival, late SRAMs and -65.9 ps of hold on the
+reorder SRAMs' write data came from the ideal wires, and is withdrawn. Only the rate-buffer SRAMs, 16 ps late against their plan,
+need a shorter chain.
+
+The same session at TT, with the TT libraries alone (``flow/eco_clock.tcl``), finds the 263 clock pins over 60 ps that the
+sign-off found, worst 128.6 ps at ``u_table_bus.out_data[93]``. They hang on 40 drivers: 30 clock-gate copies (ICGx3 with 11 or
+12 registers, up to 70.7 ps), three reconstruction-loop leaves (BUFx2), four BUFx24 leaves of the register trees, and three
+``fm_clk`` leaves (BUFx12) whose wire makes most of the slew (89 to 128.6 ps).
+
+eco-2: clock trim, clock-pin slew and hold on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage read route-2 with its parasitics annotated (setup +1.0 ps at SS, hold -10.9 ps at FF) and made these changes:
+
+- Clock-pin slew, from the TT list of 40 drivers: 33 clock gates and leaf buffers took the next size, and 7 leaves were
+  split (three ``fm_clk`` leaves, four BUFx24 leaves).
+- SRAM branches: each rate-buffer branch lost one stage (``clk_rb_sram_0_3``, ``clk_rb_sram_1_3``), 205.1 and 208.3 ps
+  against a target of 190.5 ps. The other eight SRAMs were within 10 ps of their targets and kept their branches.
+- Repair: 3 slew buffers, one setup resize, and 105 hold buffers for the 110 endpoints under the 5 ps hold margin at FF,
+  most of them scan inputs.
+
+The first detailed route kept the existing wires and routed the changed nets. Its marker count rose to 1,316,230 at 30% of
+the first pass and 2,108,851 at 60%, and it was stopped. The route stage had saved its updated guides in the database, so the
+router took every net for routing again, on top of its own wires. The ECO's detailed route now removes the signal wires of all
+125,571 nets and routes from the stored guides, as the route stage does from the global route. That took about 95 minutes next
+to a placement run. The markers fell from 26,979 after the first pass to 2,527, 1,177, 35, 1 and 0.
+
+Flow figures on the routed and extracted result (``build/flow/reports/eco.txt``)::
+
+    setup_wns_slow_ps -40.9     setup_tns_slow_ps -485.1
+    hold_wns_fast_ps 0.4        hold_tns_fast_ps 0.0
+    router_violations 0
+
+Hold is met at FF. Setup misses on 19 transform store registers, all behind one of the round's hold buffers::
+
+    u_engine1.u_dequantizer.coefficient[6]/QN      363.2
+    hold28663/Y (HB4xp67_ASAP7_75t_R)      174.9   538.1
+    ...
+    u_engine1.u_inverse_transform.g_pair[5].store_sum[0][20]/D   1097.7   slack -40.9
+
+The hold repair put the HB4 between the dequantizer output and an inverter that feeds both a short path to
+``first_line[0][6]`` (the hold miss, -2.4 ps before the fix) and the transform's adder paths. After the fix that hold path had
+66.5 ps to spare, so a cell at the ``first_line`` pin alone would have done. The TT session on the routed result found 12 clock
+pins over 60 ps (263 before), worst 107.9 ps on what is left of ``fm_clk_leaf_23``.
+
+After the finish stage, our own scripts on this database (``scripts/backend_figures.tcl``)::
+
+    PASS insertion delay: worst 324.4 ps against 350 ps, common core_clk 251.6 ps against 290 ps
+    PASS core_clk skew: 72.7 ps against 80 ps
+    rb_sram      2 pins, planned  -60 ps, routed  -64.3 ps, off by 4.3 ps
+    lb_sram      4 pins, planned  -30 ps, routed  -28.2 ps, off by 1.8 ps
+    recon_loop 600 pins, planned   20 ps, routed   10.7 ps, off by 9.3 ps
+    PASS offset groups: worst 9.3 ps from plan against 15 ps
+    PASS hold buffer area: 11842 buffers, 1208.5 um2, 6.99% of 17285.6 um2 standard-cell area against 10%
+    PASS SLVT share: 23411 of 124374 cells, 18.82% against 25%
+    PASS utilization: 56.48% of the 274.91 x 206.82 um outline against 70.0%
+
+signoff-2: whole sign-off run on eco-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fonyod_dsc.toml -D final=FOLDER -j 4 --record`` ran on the eco-2 database after the finish stage, in
+about 100 minutes next to the second ECO round. The check lines are kept in ``runs/signoff2_summary.txt`` and the figures in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, structure, design, bench, coverage, equiv, crossings, grid, gatesim, placement, power, drc, mutants,
+       corners, ir, exceptions, constrained, sdc, macros, goals
+   * - N/A
+     - antenna (the kit has no antenna rules), frozen, rebuilt, levels, faults, record (figures written)
+   * - fail
+     - routing, lvs, parasitics (two open nets), slack, electrical, clocks, rtl
+
+- Setup at SS misses by 40.9 ps on 19 transform store registers, behind the ECO's hold buffer on ``coefficient[6]``, as the
+  flow's report showed. Hold at FF misses by 2.9 ps on one port path, ``pix0_ready`` to ``u_engine0.u_output_lane.pix_data[20]``,
+  where the flow read +0.4 ps or more. Every other hold path is met.
+- Two clock leaves that the ECO split, ``clkbuf_leaf_80_core_clk_root_regs_eco_net`` (core_clk, 20 registers) and
+  ``fm_clk_leaf_28_eco_net`` (8 table-bus registers), were left without wires. The incremental global route gave them no
+  guides, and the detailed router skips such a net without a message. The flow's own annotation check saw two more unannotated
+  drivers (226 against 224) but let them pass under its bound of 400. The route and ECO stages now stop on any signal net of
+  two or more pins without a wire (``unrouted_nets`` in ``flow/parasitics.tcl``), which finds exactly these two nets on the
+  eco-2 database and none on route-2.
+- Slew over 320 ps on 62 pins at SS (worst 365.4 ps), all SE pins of clock-gate copies on the test-enable net. The round
+  enlarged 30 of those gates and routed the net again after its slew repair had run.
+- Clock-pin slew at TT: 12 pins over 60 ps, worst 107.92 ps at ``u_table_bus.out_data[93]``, the same pins and figure as the
+  flow's TT session.
+- IR drop: VDD 2.13% (14.9 mV) and VSS 2.05% (14.4 mV), against 3%. Power on the workload: 102.08 mW.
+- The rtl check repeats signoff-1's 1,348 registers. Synthesis turns each unpacked array into a memory and merges its words,
+  so that a flop named ``m[w][j]`` holds the RTL element ``m[w*F + j/N][j%N]`` (``product[0][24]`` is ``product[1][0]``).
+  966 netlist registers pair with no RTL name, the registers that read them fail with them, and the 80 that differ
+  (``above[1][*]``, ``prediction[1][*]``) are paired with the wrong element. A synthesis hook that maps such arrays to flops
+  word by word (Yosys ``memory_collect`` and ``memory_map`` in ORFS's ``SYNTH_CANONICALIZE_TCL``) gave every array flop its
+  element's name in a trial synthesis, 109,999 cells against 111,929, with placed setup at SS of +0.5 ps against +2.4 ps
+  (place-3). The placed outline then came out 1 um narrower, so the floorplan must take the frozen outline as given before
+  that synthesis can be adopted, and the whole layout must be rebuilt. Neither was done. The 11 undecided ``qp`` bits are a
+  15-input population count, which the check settles by random runs.
+
+``runs/layout_eco2.png`` is the finish stage's picture of this database, drawn from the GDS.
+
+After the run, ``tests/scan_shift/run.sh`` on the same database shifted every chain (8 chains) and passed, and the hand-off
+views were written from it (netlist, abstract, SPEF, the func SDC and the func fast timing model; the other modes and corners
+were not run).

@@ -27,33 +27,34 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | coverage of lines and branches | 90% | 99.8% and 99.8% | `signoff --only coverage` |
 | placed cells | about 50,000 | 110,937 placed, 124,261 after the tree and repair, see below | place-3, global route of cts-2 |
 | placed setup at SS, ideal clocks, scan, OCV, uncertainty | core_clk WNS no worse than -44 ps, other clocks met | core_clk +2.4 ps, others met | place-3 |
-| SLVT share | at most 25% of cells | 18.84% routed | route-2, `scripts/check_slvt.tcl` |
+| SLVT share | at most 25% of cells | 18.82% routed | eco-2, `scripts/check_slvt.tcl` |
 | utilization at the outline | 53% | 53.34% after the scan swap; outline frozen at 274.914 x 206.820 um | place-3 |
-| scan chains | one clock each, shift through every chain | 8 chains, 18,038 flops, all shift on the routed and filled netlist | `make scan-shift` on route-2 after the finish stage |
+| scan chains | one clock each, shift through every chain | 8 chains, 18,038 flops, all shift on the routed and filled netlist | `tests/scan_shift/run.sh` on eco-2 after the finish stage |
 | no unknown control output after reset | none | none | `make xcheck` |
-| setup and hold in both modes at SS and FF, routed | met | setup met in both modes at both corners; hold -10.9 ps at FF on 20 of 38,213 endpoints (scan inputs) | signoff-1 on route-2 |
-| insertion delay per tree | 350 ps or less | core_clk 229.6 ps, fm_clk 200.6 ps at SS, routed | route-2, `scripts/check_insertion.tcl` |
-| common core_clk arrival | 290 ps at SS | 147.4 ps routed (277.6 ps estimated at the tree) | route-2 |
-| core_clk skew outside the offset groups | 80 ps or less | 84.2 ps at SS, 52.3 ps at FF, routed | route-2, `scripts/check_skew.tcl` |
-| offset groups against plan | within 15 ps, at most 120 ps | routed rb_sram +48.8 ps (plan -60), lb_sram +28.9 ps (plan -30), recon_loop +12.5 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | route-2, `scripts/check_offsets.tcl` |
-| hold-fix buffers | under 10% of cell area | 6.93% (1,197.8 of 17,271.8 um2), with hold still failing | route-2, `scripts/check_hold_area.tcl` |
-| static IR drop per rail | 3% or less | VDD 2.13%, VSS 2.22%, fed at the 50 um bump pitch; rate-buffer cluster 1.79% and 2.22% | signoff-1 on route-2 |
+| setup and hold in both modes at SS and FF, routed | met | setup -40.9 ps at SS on 19 of 38,269 endpoints (func); hold -2.9 ps at FF on 1 port path (func, shift) | signoff-2 on eco-2 |
+| insertion delay per tree | 350 ps or less | core_clk 324.4 ps, fm_clk 277.4 ps, link_clk 186.5 ps, apb_clk 103.8 ps at SS, routed | eco-2, `scripts/check_insertion.tcl` |
+| common core_clk arrival | 290 ps at SS | 251.6 ps routed (277.6 ps estimated at the tree) | eco-2 |
+| core_clk skew outside the offset groups | 80 ps or less | 72.7 ps at SS, 66.4 ps at FF, routed | eco-2, `scripts/check_skew.tcl` |
+| offset groups against plan | within 15 ps, at most 120 ps | routed rb_sram -64.3 ps (plan -60), lb_sram -28.2 ps (plan -30), recon_loop +10.7 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | eco-2, `scripts/check_offsets.tcl` |
+| hold-fix buffers | under 10% of cell area | 6.99% (1,208.5 of 17,285.6 um2) | eco-2, `scripts/check_hold_area.tcl` |
+| static IR drop per rail | 3% or less | passes, fed at the 50 um bump pitch (figures in runs/runs.rst) | signoff-2 on eco-2 |
 
 The placed design has 110,937 cells against the planned 50,000. It holds 18,050 flops, and each flop is a cell: the three
 entropy decoders of an engine hold 1,776 (landing register, two-word funnel and aligned window), the two block-buffer entries
 1,502, the transform store 1,008, and the link FIFO 1,600. `BLOCK_BUFFERS` is 2, because 1 gave 1938 Mpixel/s, under the goal
 (runs/block_buffers.rst). Nothing was padded or cut to change the count.
 
-The design is not signed off. It is routed with no router marker (run route-2) and streamed to GDS, and setup is met on
-extracted wires. The placement estimates that sized the trees put the common core_clk arrival at 277.6 ps, but routed it is
-147.4 ps, while the buffer chains that clock the SRAMs kept their delay. The SRAMs now land 29 to 49 ps after the registers
-instead of before them, which breaks the offset plan, and the flow's own report shows -65.9 ps of hold on the SRAM inputs at FF
-(the sign-off's timing does not show that miss, and the two are not reconciled yet). Shortening those chains on
-extracted parasitics, in the ECO stage, is the next work. The first whole sign-off run (signoff-1, on route-2 without the
-ECO) passes drc, lvs, ir, power, gatesim, equiv, crossings and the rest, and fails on hold (20 scan inputs, -10.9 ps), slew
-(25 pins, under 10 ps over), clock-pin slew on the table-bus tree and the rtl check (runs/runs.rst). Setup is met with
-0.96 ps to spare, and the workload draws 101.97 mW (runs/signoff.csv). Open items stand in [signoff/pending](signoff/pending), and our own checks that
-fail are listed there under keys without a colon.
+The design is not signed off. It is routed and streamed to GDS, and the latest whole sign-off run (signoff-2) judged it
+after the first ECO round (run eco-2). That round fixed most of what signoff-1 found: hold at FF, 251 of the 263 clock pins
+over the 60 ps slew limit at TT, and the rate-buffer SRAMs' offset, so that every own clock target now passes. It also left
+new misses, each in [signoff/pending](signoff/pending): 19 setup endpoints at -40.9 ps behind one of its hold buffers, a
+2.9 ps hold miss on the `pix0_ready` port path, 62 pins over the 320 ps slew limit on the test-enable net of the enlarged
+clock gates, and two split clock leaves that the router left open, which fail parasitics, routing and lvs. The
+workload draws the power in runs/signoff.csv. A second ECO round (`flow/eco_fix.tcl`) addresses the setup, hold, open nets and
+clock-pin slew, and its state is given in [runs/runs.rst](runs/runs.rst). The flow's timing on routed databases had read
+every wire as ideal until this round of work (run route-2 read again), and the figures of route-2 and eco-1 are corrected
+there. The rtl check fails because synthesis merges the words of unpacked arrays and names their flops after the merged
+word, which is traced in the same file. Our own checks that fail are listed in the pending file under keys without a colon.
 
 ## RTL freeze
 
@@ -66,8 +67,8 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 - Two control mutants survive the bench. The reset of `skid_valid` in `rtl/output_lane.sv` is also forced by the output
   register's own reset one cycle later, and the block tags that `rtl/reconstruction.sv` loads at `start` do not change between
   starts, so neither change reaches a port. Both stay listed; the bar of 14 of 20 holds with 18 (`signoff --only mutants`).
-- The pointer loop and the block-buffer field 269 missed setup by up to 20 ps at global route (cts-2); on extracted wires
-  after detailed routing setup is met by 45.9 ps (route-2), so no RTL change was made.
+- The pointer loop and the block-buffer field 269 missed setup by up to 20 ps at global route (cts-2). After detailed routing
+  setup is met by 1.0 ps on route-2 (first read as 45.9 ps with ideal wires), so no RTL change was made.
 - The clock buffers are SLVT, where the plan named LVT, which takes about 35 ps off the core_clk tree at SS (run cts-2).
 - The offsets were set from the placed slacks (-60, -30 and +20 ps), not the plan's -100, -100 and +20 ps, as the
   specification derives. The line buffer's inputs pay the 30 ps of `lb_sram`.
