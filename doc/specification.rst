@@ -669,6 +669,9 @@ The ECO stage times the routed database on its extracted parasitics and corrects
 - The clock-pin slew limit of 60 ps holds at TT, which the two-corner sessions do not time, so a session with the TT libraries
   alone lists every clock driver with a sink over 56 ps. A clock gate takes the next size, and so does a leaf buffer up to 75 ps.
   A slower leaf, where the wire makes most of the slew, or one that is already a BUFx24, is split in two along its longer side.
+- A second round takes what the first leaves: the clock pins still over the limit, and any hold buffer that sits on a
+  failing setup path. Such a buffer is removed, and each register input that then misses hold gets a delay cell at its own
+  pin, so that a hold fix never delays a shared cone.
 
 SLVT is kept to 25% of cells at most, and hold-fix buffers stay under 10% of standard-cell area. Hold is repaired with the kit's
 HB delay cells, which the platform otherwise bars together with the other weak cells.

@@ -148,6 +148,16 @@ before the clock tree. Cells exclude tap cells. A dash means the stage was not r
      - -
      - 0
      - 17,286
+   * - eco-3
+     - database of eco-2
+     - second ECO round, full global and detailed re-route
+     - 124,403
+     - +3.0
+     - 0
+     - -10.2 (link FIFO scan inputs)
+     - -
+     - 0
+     - 17,288
 
 Records
 -------
@@ -649,3 +659,51 @@ about 100 minutes next to the second ECO round. The check lines are kept in ``ru
 After the run, ``tests/scan_shift/run.sh`` on the same database shifted every chain (8 chains) and passed, and the hand-off
 views were written from it (netlist, abstract, SPEF, the func SDC and the func fast timing model; the other modes and corners
 were not run).
+
+eco-3: second ECO round
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round (``flow/eco_fix.tcl``) read eco-2 with its parasitics annotated and made these changes:
+
+- Clock-pin slew, from the TT list of 8 drivers left by eco-2: 5 gates and buffers took the next size, and 3 leaves were split
+  (``fm_clk_leaf_23`` and ``fm_clk_leaf_28`` a second time, with the original buffer moved to the half it keeps, and
+  ``clkbuf_leaf_0_link_clk_root``).
+- The two hold buffers on failing setup paths (``hold28663``, ``hold28675``) were removed, and setup repair resized two cells.
+  Each of the 28 register inputs then under 5 ps of hold at FF got a delay cell at its own pin: 24 HB1, 2 HB2, one HB3 and one
+  HB4. ``first_line[0][6]``, the path that the removed HB4 had served, took an HB2 and kept 649.6 ps of setup.
+- A full global route, since the incremental mode stopped with GRT-0703 after the buffer removal, then a detailed route from
+  the guides. Markers fell from 26,907 after the first pass to 2,430, 1,100, 26, 5, 5 and 0.
+
+The route stage's new check finds no signal net without a wire, and 224 drivers stay unannotated, as on route-2, so the two
+open clock leaves of eco-2 are routed. Flow figures on the extracted result (``build/flow/reports/eco_fix.txt``)::
+
+    setup_wns_slow_ps 3.0       setup_tns_slow_ps 0.0
+    hold_wns_fast_ps -10.2      hold_tns_fast_ps -32.9
+    router_violations 0
+
+Setup is met at both corners. Hold misses at FF on 4 scan inputs of the link FIFO, such as ``fifo_word[3][35]`` to
+``fifo_word[1][35]/SI``, with the capture clock 34 ps after the launch clock. Those registers were split between two leaves
+of ``link_clk`` by this round (``clkbuf_leaf_0_link_clk_root`` and its copy), and the hold fix ran before the re-route that
+moved them apart. The TT session on the result finds no clock pin over 60 ps (worst 58.7 ps, 12 pins before the round).
+
+The detailed-route session stopped after writing the database and its timing reports, on a line of its own script
+(``invalid command name "th_delay"``). The script had been edited while the session ran, and the port-path reports at its end
+were not written. The database was checked on its own for unrouted nets afterwards.
+
+No sign-off run was made on eco-3. The slack, electrical and clocks figures of ``signoff/pending`` remain those of
+signoff-2 (eco-2), except where this section gives the flow's own figures. The slew on the test-enable net (62 SE pins at SS
+in signoff-2) was not repaired in this round.
+
+Our own scripts on the eco-3 database (``scripts/backend_figures.tcl`` on ``5_4_fix.odb``)::
+
+    PASS insertion delay: worst 324.0 ps against 350 ps, common core_clk 251.1 ps against 290 ps
+    PASS core_clk skew: 72.2 ps against 80 ps
+    rb_sram      2 pins, planned  -60 ps, routed  -63.8 ps, off by 3.8 ps
+    lb_sram      4 pins, planned  -30 ps, routed  -27.7 ps, off by 2.3 ps
+    recon_loop 600 pins, planned   20 ps, routed   10.8 ps, off by 9.2 ps
+    PASS offset groups: worst 9.2 ps from plan against 15 ps
+    PASS hold buffer area: 11868 buffers, 1210.0 um2, 7.00% of 17288.2 um2 standard-cell area against 10%
+    PASS SLVT share: 23416 of 124403 cells, 18.82% against 25%
+    PASS utilization: 56.49% of the 274.91 x 206.82 um outline against 70.0%
+
+The finish stage then ran on eco-3 (``build/flow/6_final.*``). ``doc/skew_plan.rst`` is written from this run.

@@ -27,16 +27,16 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | coverage of lines and branches | 90% | 99.8% and 99.8% | `signoff --only coverage` |
 | placed cells | about 50,000 | 110,937 placed, 124,261 after the tree and repair, see below | place-3, global route of cts-2 |
 | placed setup at SS, ideal clocks, scan, OCV, uncertainty | core_clk WNS no worse than -44 ps, other clocks met | core_clk +2.4 ps, others met | place-3 |
-| SLVT share | at most 25% of cells | 18.82% routed | eco-2, `scripts/check_slvt.tcl` |
+| SLVT share | at most 25% of cells | 18.82% routed | eco-3, `scripts/check_slvt.tcl` |
 | utilization at the outline | 53% | 53.34% after the scan swap; outline frozen at 274.914 x 206.820 um | place-3 |
 | scan chains | one clock each, shift through every chain | 8 chains, 18,038 flops, all shift on the routed and filled netlist | `tests/scan_shift/run.sh` on eco-2 after the finish stage |
 | no unknown control output after reset | none | none | `make xcheck` |
 | setup and hold in both modes at SS and FF, routed | met | setup -40.9 ps at SS on 19 of 38,269 endpoints (func); hold -2.9 ps at FF on 1 port path (func, shift) | signoff-2 on eco-2 |
-| insertion delay per tree | 350 ps or less | core_clk 324.4 ps, fm_clk 277.4 ps, link_clk 186.5 ps, apb_clk 103.8 ps at SS, routed | eco-2, `scripts/check_insertion.tcl` |
-| common core_clk arrival | 290 ps at SS | 251.6 ps routed (277.6 ps estimated at the tree) | eco-2 |
-| core_clk skew outside the offset groups | 80 ps or less | 72.7 ps at SS, 66.4 ps at FF, routed | eco-2, `scripts/check_skew.tcl` |
-| offset groups against plan | within 15 ps, at most 120 ps | routed rb_sram -64.3 ps (plan -60), lb_sram -28.2 ps (plan -30), recon_loop +10.7 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | eco-2, `scripts/check_offsets.tcl` |
-| hold-fix buffers | under 10% of cell area | 6.99% (1,208.5 of 17,285.6 um2) | eco-2, `scripts/check_hold_area.tcl` |
+| insertion delay per tree | 350 ps or less | core_clk 324.0 ps, fm_clk 264.5 ps, link_clk 185.6 ps, apb_clk 103.7 ps at SS, routed | eco-3, `scripts/check_insertion.tcl` |
+| common core_clk arrival | 290 ps at SS | 251.1 ps routed (277.6 ps estimated at the tree) | eco-3 |
+| core_clk skew outside the offset groups | 80 ps or less | 72.2 ps at SS, 66.3 ps at FF, routed | eco-3, `scripts/check_skew.tcl` |
+| offset groups against plan | within 15 ps, at most 120 ps | routed rb_sram -63.8 ps (plan -60), lb_sram -27.7 ps (plan -30), recon_loop +10.8 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | eco-3, `scripts/check_offsets.tcl` |
+| hold-fix buffers | under 10% of cell area | 7.00% (1,210.0 of 17,288.2 um2) | eco-3, `scripts/check_hold_area.tcl` |
 | static IR drop per rail | 3% or less | passes, fed at the 50 um bump pitch (figures in runs/runs.rst) | signoff-2 on eco-2 |
 
 The placed design has 110,937 cells against the planned 50,000. It holds 18,050 flops, and each flop is a cell: the three
@@ -44,17 +44,20 @@ entropy decoders of an engine hold 1,776 (landing register, two-word funnel and 
 1,502, the transform store 1,008, and the link FIFO 1,600. `BLOCK_BUFFERS` is 2, because 1 gave 1938 Mpixel/s, under the goal
 (runs/block_buffers.rst). Nothing was padded or cut to change the count.
 
-The design is not signed off. It is routed and streamed to GDS, and the latest whole sign-off run (signoff-2) judged it
-after the first ECO round (run eco-2). That round fixed most of what signoff-1 found: hold at FF, 251 of the 263 clock pins
-over the 60 ps slew limit at TT, and the rate-buffer SRAMs' offset, so that every own clock target now passes. It also left
-new misses, each in [signoff/pending](signoff/pending): 19 setup endpoints at -40.9 ps behind one of its hold buffers, a
-2.9 ps hold miss on the `pix0_ready` port path, 62 pins over the 320 ps slew limit on the test-enable net of the enlarged
-clock gates, and two split clock leaves that the router left open, which fail parasitics, routing and lvs. The
-workload draws the power in runs/signoff.csv. A second ECO round (`flow/eco_fix.tcl`) addresses the setup, hold, open nets and
-clock-pin slew, and its state is given in [runs/runs.rst](runs/runs.rst). The flow's timing on routed databases had read
-every wire as ideal until this round of work (run route-2 read again), and the figures of route-2 and eco-1 are corrected
-there. The rtl check fails because synthesis merges the words of unpacked arrays and names their flops after the merged
-word, which is traced in the same file. Our own checks that fail are listed in the pending file under keys without a colon.
+The design is not signed off. It is routed and streamed to GDS. The latest whole sign-off run (signoff-2) judged it after
+the first ECO round (run eco-2), which fixed most of what signoff-1 found: hold at FF, 251 of the 263 clock pins over the
+60 ps slew limit at TT, and the rate-buffer SRAMs' offset. It also left new misses, each in [signoff/pending](signoff/pending):
+19 setup endpoints at -40.9 ps behind one of its hold buffers, a 2.9 ps hold miss on the `pix0_ready` port path, 62 pins
+over the 320 ps slew limit on the test-enable net of the enlarged clock gates, and two split clock leaves that the router
+left open, which fail parasitics, routing and lvs. The workload draws 102.08 mW (runs/signoff.csv).
+
+The second ECO round (run eco-3, `flow/eco_fix.tcl`) is the current final database. In the flow's own timing it meets setup
+(+3.0 ps at SS), leaves no net unrouted and no clock pin over 60 ps at TT, and misses hold by 10.2 ps on 4 link-FIFO scan
+inputs. Every own clock, area and Vt target passes on it (table above). No sign-off run was made on it yet, and the
+test-enable slew was not repaired. The flow's timing on routed databases had read every wire as ideal until this work,
+and the figures of route-2 and eco-1 are corrected in [runs/runs.rst](runs/runs.rst). The rtl check fails because synthesis
+merges the words of unpacked arrays and names their flops after the merged word, which is traced in the same file. Our own
+checks that fail would be listed in the pending file under keys without a colon; none fails on eco-3.
 
 ## RTL freeze
 
