@@ -707,3 +707,17 @@ Our own scripts on the eco-3 database (``scripts/backend_figures.tcl`` on ``5_4_
     PASS utilization: 56.49% of the 274.91 x 206.82 um outline against 70.0%
 
 The finish stage then ran on eco-3 (``build/flow/6_final.*``). ``doc/skew_plan.rst`` is written from this run.
+
+signoff-3: partial sign-off run on eco-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fonyod_dsc.toml --only slack,clocks,parasitics -j 3`` on the eco-3 database after the finish stage.
+The parasitics check passed (no net without parasitics at any corner), so its pending row is removed. Slack, from the
+check's own lines::
+
+    fail hold/func/TT: -0.001054 ns (at least 0), u_link_fifo.fifo_word[3][35]/QN to u_link_fifo.fifo_word[1][35]/SI;
+         2 of 38213 endpoints miss
+    fail hold/func/FF: -0.010167 ns (at least 0), the same path; 5 of 38213 endpoints miss, by 0.0362 ns in all
+
+Setup is met in both modes at every corner, and so is every other hold path. The clocks check had not finished when
+these records were written, and the other checks were not run on eco-3.

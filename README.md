@@ -31,7 +31,7 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | utilization at the outline | 53% | 53.34% after the scan swap; outline frozen at 274.914 x 206.820 um | place-3 |
 | scan chains | one clock each, shift through every chain | 8 chains, 18,038 flops, all shift on the routed and filled netlist | `tests/scan_shift/run.sh` on eco-2 after the finish stage |
 | no unknown control output after reset | none | none | `make xcheck` |
-| setup and hold in both modes at SS and FF, routed | met | setup -40.9 ps at SS on 19 of 38,269 endpoints (func); hold -2.9 ps at FF on 1 port path (func, shift) | signoff-2 on eco-2 |
+| setup and hold in both modes at SS and FF, routed | met | setup met; hold -10.2 ps at FF on 5 link-FIFO scan inputs (func, shift) | signoff-3 (slack only) on eco-3 |
 | insertion delay per tree | 350 ps or less | core_clk 324.0 ps, fm_clk 264.5 ps, link_clk 185.6 ps, apb_clk 103.7 ps at SS, routed | eco-3, `scripts/check_insertion.tcl` |
 | common core_clk arrival | 290 ps at SS | 251.1 ps routed (277.6 ps estimated at the tree) | eco-3 |
 | core_clk skew outside the offset groups | 80 ps or less | 72.2 ps at SS, 66.3 ps at FF, routed | eco-3, `scripts/check_skew.tcl` |
@@ -53,8 +53,8 @@ left open, which fail parasitics, routing and lvs. The workload draws 102.08 mW 
 
 The second ECO round (run eco-3, `flow/eco_fix.tcl`) is the current final database. In the flow's own timing it meets setup
 (+3.0 ps at SS), leaves no net unrouted and no clock pin over 60 ps at TT, and misses hold by 10.2 ps on 4 link-FIFO scan
-inputs. Every own clock, area and Vt target passes on it (table above). No sign-off run was made on it yet, and the
-test-enable slew was not repaired. The flow's timing on routed databases had read every wire as ideal until this work,
+inputs. Every own clock, area and Vt target passes on it (table above). A partial sign-off run (signoff-3) confirms setup in both
+modes at every corner and the 5 hold misses, and the test-enable slew was not repaired. The flow's timing on routed databases had read every wire as ideal until this work,
 and the figures of route-2 and eco-1 are corrected in [runs/runs.rst](runs/runs.rst). The rtl check fails because synthesis
 merges the words of unpacked arrays and names their flops after the merged word, which is traced in the same file. Our own
 checks that fail would be listed in the pending file under keys without a colon; none fails on eco-3.
