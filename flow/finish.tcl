@@ -19,8 +19,9 @@ check_placement -verbose
 source [file join [file dirname [info script]] parasitics.tcl]
 rename_instance_nets
 
-# FINAL DATABASE
-write_db $flow_out/6_final.odb
+# FINAL VIEWS
+# The database, the target that make judges this stage by, is written last (below), so that a stage stopped part
+# way leaves no final database beside a cut-off SPEF or stream.
 write_def $flow_out/6_final.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -61,3 +62,6 @@ exec klayout -zz -rd gds=$flow_out/6_final.gds -rd layers=$platform/KLayout/asap
 # REPORTS
 annotate_parasitics $flow_out/6_final.spef
 stage_report finish
+
+# FINAL DATABASE
+write_db $flow_out/6_final.odb
