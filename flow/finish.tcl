@@ -19,9 +19,11 @@ check_placement -verbose
 source [file join [file dirname [info script]] parasitics.tcl]
 rename_instance_nets
 
-# FINAL VIEWS
-# The database, the target that make judges this stage by, is written last (below), so that a stage stopped part
-# way leaves no final database beside a cut-off SPEF or stream.
+# FINAL DATABASE AND VIEWS
+# The database is written here, before extraction, which drops the router's patches. It is written under a temporary
+# name and takes its own name at the end (below): it is the target that make judges this stage by, and a stage
+# stopped part way must leave no final database beside a cut-off SPEF or stream.
+write_db $flow_out/6_final.odb.part
 write_def $flow_out/6_final.def
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -63,5 +65,4 @@ exec klayout -zz -rd gds=$flow_out/6_final.gds -rd layers=$platform/KLayout/asap
 annotate_parasitics $flow_out/6_final.spef
 stage_report finish
 
-# FINAL DATABASE
-write_db $flow_out/6_final.odb
+file rename -force $flow_out/6_final.odb.part $flow_out/6_final.odb
