@@ -74,9 +74,9 @@ First review
      - The late ``recon_loop`` offset on the sinks farthest from the root would take the insertion delay above 350 ps.
      - 290 ps budget for the common ``core_clk`` arrival at SS. Borrowing is moved to the SRAM side (``lb_sram`` -100 ps,
        ``recon_loop`` +20 ps).
-     - own insertion-delay script on the routed database at SS and FF, and the skew plan table. On swap-4 the worst tree
-       reaches 309.2 ps at SS (``core_clk``) and the common ``core_clk`` arrival is 248.5 ps, with ``recon_loop`` at
-       +14.7 ps
+     - own insertion-delay script on the routed database at SS and FF, and the skew plan table. On the signed-off layout
+       (make-2) the worst tree reaches 310.4 ps at SS (``core_clk``) and the common ``core_clk`` arrival is 249.9 ps, with
+       ``recon_loop`` at +14.8 ps
    * - R9
      - high
      - The pointer loop as first drawn (scan flop, select buffering, 256:32 select, header mux, 32-bit leading-one detector, add,
@@ -84,23 +84,24 @@ First review
      - The window is kept aligned in its own register and shifted by the decoded length each cycle. It is refilled through selects
        driven by registered counts, in parallel with the detector.
      - placed timing at SS with scan, OCV and uncertainty, worst loop paths in the run records. On the rebuilt layout the loop
-       missed by up to 4.6 ps after detailed routing (route-3) and had 11.0 ps of slack after the ECO's threshold-voltage swaps
-       (swap-1, ``valid_bits`` to ``aligned``), so the refill select stays decoded inside the loop cycle and no RTL change was
-       made
+       missed by up to 4.6 ps after detailed routing (route-3, make-1) and has 16.5 ps of slack at SS in sign-off after the
+       ECO's threshold-voltage swaps (signoff-8 on make-2, ``valid_bits`` to ``aligned``), so the refill select stays decoded
+       inside the loop cycle and no RTL change was made
    * - R10
      - medium
      - With both macros of a line-buffer wall in one orientation their read-data pins are 84 um apart, and the line-buffer to clip
        path misses by 8 to 38 ps.
      - The two macros of each wall are mirrored about their junction, so the read-data groups meet at mid-height with the
        predictor there.
-     - floorplan check script (macro orientation) and placed timing of the line-buffer path. Routed, the line-buffer to
-       prediction path has 9.0 ps of slack at SS (swap-1)
+     - floorplan check script (macro orientation) and placed timing of the line-buffer path. Routed, the line-buffer read
+       data to the reconstruction has 14.9 ps of slack at SS in sign-off (signoff-8 on make-2)
    * - R11
      - medium
      - The rate-buffer pair and its decoders draw about 2 W/mm2, which gives 3.2 to 4.1% static drop against the 3% limit.
      - M8 and M9 are widened over the rate-buffer pair and the walls. The first IR run from the placed database looks at that
        cluster.
-     - ``signoff`` IR drop with sources at the bump pitch: 2.46% on ``VDD`` and 2.21% on ``VSS`` (signoff-5, on swap-1)
+     - ``signoff`` IR drop with sources at the bump pitch: 2.46% on ``VDD`` and 2.20% on ``VSS`` over the block, and within
+       20 um of the rate-buffer pair 1.72% and 1.86% (signoff-8 on make-2, read by ``scripts/ir_region.py``)
 
 Second review
 -------------

@@ -7,10 +7,9 @@ with ten fakeram_256x128 SRAMs, four asynchronous clocks (``core_clk``, ``link_c
 panel compensation engine's 256-bit table bus passes through it from the west edge to the east edge. Ports, registers and
 function are specified in the interface document (Fonyod-DSC interface) and the specification (Fonyod-DSC specification).
 
-The block is not signed off yet. The release database is run swap-4, which has the cells, placement and wires of swap-1 and
-differs from it only in the threshold-voltage flavour of 65 cells. Figures marked swap-1 therefore hold for swap-4. Figures
-come from those two runs, from the whole sign-off run on swap-1 (signoff-5), from the partial run on swap-4 (signoff-7) and,
-where named, from earlier runs, as the run table (Runs) lists them.
+The block is signed off. The release database is run make-2, which ``make signoff`` rebuilt from a clean checkout, and the
+whole sign-off run on it (signoff-8) passed. Figures come from those two runs and, where named, from earlier runs, as the run
+table (Runs) lists them.
 
 Outline and pins
 ----------------
@@ -29,7 +28,7 @@ table-bus pin. Other pins take their place inside their region from placement, s
 stands over the rate-buffer pair or over a reorder SRAM.
 
 ============ ================================================== ====== ===== ================ ===================
-group        ports                                              edge   layer region (um)      placed, swap-1 (um)
+group        ports                                              edge   layer region (um)      placed, make-2 (um)
 ============ ================================================== ====== ===== ================ ===================
 test         ``scan_in``, ``scan_out``, ``scan_en``,            north  M5    x 11.1 to 57.5   x 53.9 to 57.4
              ``test_mode``, ``core_rst_n``
@@ -61,7 +60,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to
 M8 (east-west) and M9 (north-south). The supply pins are the M9 straps, which run the full height of the die: 29 for ``VDD``
-and 27 for ``VSS`` (swap-1). Straps are 1.6 um wide with a pair every 10.8 um, and 2.0 um wide with a pair every 6.0 um over
+and 27 for ``VSS`` (make-2). Straps are 1.6 um wide with a pair every 10.8 um, and 2.0 um wide with a pair every 6.0 um over
 the line-buffer walls and the rate-buffer pair. M8 is widened the same way over the north band (y above 121.8 um) that
 holds the rate-buffer pair and its decoders, the densest part of the block.
 
@@ -76,14 +75,14 @@ The drop is judged at the typical corner (0.7 V) with the bumps as ideal sources
 on the routed netlist, with 3 mW added for every SRAM.
 
 =============================================== ================= =================
-figure (signoff-5, on swap-1)                   ``VDD``           ``VSS``
+figure (signoff-8, on make-2)                   ``VDD``           ``VSS``
 =============================================== ================= =================
-worst static drop                               17.2 mV (2.46%)   15.5 mV (2.21%)
+worst static drop                               17.2 mV (2.46%)   15.4 mV (2.20%)
 average static drop                             6.6 mV            5.3 mV
-share of the block's 3% limit                   82%               74%
+share of the block's 3% limit                   82%               73%
 =============================================== ================= =================
 
-The workload draws 105.5 mW (signoff-5), about 151 mA, or 6.0 mA for each ``VDD`` bump on average. The drop in the bumps,
+The workload draws 105.5 mW (signoff-8), about 151 mA, or 6.0 mA for each ``VDD`` bump on average. The drop in the bumps,
 the package and any chip grid between the bumps and the block's M9 is not in these figures and adds to them, so the chip's
 own share must fit in what its budget leaves after the block's.
 
@@ -97,20 +96,20 @@ clock pin drives a BUFx24 root buffer placed beside the pin.
 The parent must balance each clock against the block's insertion delay. The port budgets in the next section are given
 against the clock at a port register at the tree's mean arrival, so the parent's own interface registers must be clocked at
 that arrival to have the whole budget. Arrivals are from the clock pin to register clock pins, on extracted wires with 5%
-OCV (``scripts/backend_figures.tcl`` on swap-4). The mean is taken midway between early and late arrival, and for
+OCV (``scripts/backend_figures.tcl`` on make-2). The mean is taken midway between early and late arrival, and for
 ``core_clk`` over the registers outside the offset groups. The range runs from the earliest early to the latest late arrival.
 The typical corner was not measured.
 
 ============ ========== ============= ================= ============= =================
 clock        period     mean at SS    range at SS       mean at FF    range at FF
 ============ ========== ============= ================= ============= =================
-``core_clk`` 889 ps     248.5 ps      191.7 to 309.2 ps 184.0 ps      138.0 to 237.3 ps
-``link_clk`` 3.2 ns     173.9 ps      131.8 to 228.2 ps 134.6 ps      94.6 to 187.0 ps
-``fm_clk``   1333 ps    232.4 ps      203.9 to 269.6 ps 155.9 ps      136.9 to 187.7 ps
-``apb_clk``  10 ns      91.5 ps       80.2 to 102.0 ps  63.1 ps       54.3 to 71.1 ps
+``core_clk`` 889 ps     249.9 ps      192.8 to 310.4 ps 185.2 ps      138.0 to 231.3 ps
+``link_clk`` 3.2 ns     174.0 ps      131.6 to 226.9 ps 134.6 ps      94.4 to 185.7 ps
+``fm_clk``   1333 ps    232.4 ps      203.9 to 269.4 ps 155.9 ps      136.8 to 187.4 ps
+``apb_clk``  10 ns      91.5 ps       80.4 to 102.3 ps  63.0 ps       54.5 to 71.3 ps
 ============ ========== ============= ================= ============= =================
 
-``core_clk`` has 74.0 ps of skew at SS and 65.5 ps at FF outside its offset groups (swap-4), within the block's own
+``core_clk`` has 74.0 ps of skew at SS and 61.9 ps at FF outside its offset groups (make-2), within the block's own
 target of 80 ps. The offset groups clock the rate- and line-buffer SRAMs early and the reconstruction loop late, as the
 skew plan (Fonyod-DSC skew plan) lists. They hold no port register and need nothing from the parent. In ``shift`` all four
 clocks run at 10 ns.
@@ -169,11 +168,11 @@ Scan
 The block has eight scan chains, each on one clock, which shift at 100 MHz on all four trees with ``scan_en`` and
 ``test_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, so gated clocks run while shifting. Every
 ``scan_out`` is its chain's last stage gated by ``test_mode``, so it is 0 in ``func``. The 18,036 scan flops are every flop
-of the design except the 12 reset-synchronizer flops, which have an asynchronous reset and are on no chain (swap-1). Resets do not
+of the design except the 12 reset-synchronizer flops, which have an asynchronous reset and are on no chain (make-2). Resets do not
 disturb shifting, because every scan flop resets through its data input, which ``scan_en`` bypasses.
 
 ======= ============ ================== ===================
-chain   clock        length, swap-1     ports
+chain   clock        length, make-2     ports
 ======= ============ ================== ===================
 0 to 3  ``core_clk`` 3,189 each         ``scan_in[3:0]``, ``scan_out[3:0]``
 4       ``core_clk`` 3,188              ``scan_in[4]``, ``scan_out[4]``
@@ -194,7 +193,7 @@ Table bus
 is a column of 257 flops just inside the west wall, stage 2 lies east of the middle, and the wires between them run east
 on M6. ``fm_clk`` clocks nothing else in the block. The Liberty models show the bus as an input check and an output arc on
 ``fm_clk``, not as a latency, so the parent's models must take the two cycles from this note. The latency is checked by
-the testbench's table-bus run, which passes in signoff-5 (bench and gate-level checks).
+the testbench's table-bus run, which passes in signoff-8 (bench and gate-level checks).
 
 Views
 -----
@@ -210,12 +209,13 @@ Views
 - Liberty timing models for each mode at SS, TT and FF, each written in a session of its own corner.
 
 The models agree with the flat routed block within 5 ps when both are timed as the models are written, without port
-drivers and without OCV (``make -j2 view-check`` on swap-1, 171 figures). The installed ``write_timing_model`` keeps
+drivers and without OCV (``make -j2 view-check`` on make-2, 171 figures). The installed ``write_timing_model`` keeps
 neither, and it gives an output the late clock-to-output only. Against the whole SDC the models therefore read high, by up to
-61.1 ps on setup (``pix*_ready`` in ``func`` at SS) and up to 33.1 ps on hold (``scan_out`` in ``shift`` at SS). The parent
+60.3 ps on setup (``pix*_ready`` in ``func`` at SS) and up to 32.9 ps on hold (``scan_out`` in ``shift`` at SS). The parent
 must apply its own 5% OCV to the block's arcs and keep that much margin at the block's ports, or time the block flat for its
-sign-off. Flat and with the whole SDC, ``scan_in`` hold at FF is -1.9 ps in ``func`` and -2.5 ps in ``shift`` (view check's
-own flat session), which the parent's scan drivers must cover.
+sign-off. Flat and with the whole SDC, ``scan_in`` hold at FF is +0.7 ps in ``func`` and +0.4 ps in ``shift`` (view check's
+own flat session; sign-off reads +0.7 ps in both), which leaves the parent's scan drivers nothing beyond the SDC's minimum
+input delay of 0 ps.
 
 Estimates and open items
 ------------------------
@@ -223,11 +223,11 @@ Estimates and open items
 The fakeram_256x128 model has one typical Liberty view for every corner, and the SDC derates its delays by 10% each way.
 These figures therefore rest on a typical SRAM model and are estimates:
 
-- slack at SS and FF on every path that starts or ends at an SRAM (signoff-5), and the offset groups set from it
-- the workload power and the IR drop (signoff-5)
+- slack at SS and FF on every path that starts or ends at an SRAM (signoff-8), and the offset groups set from it
+- the workload power and the IR drop (signoff-8)
 
 Port timing, the insertion delays and the table bus do not pass through an SRAM.
 
-On swap-4, slack is met in both modes at every corner (signoff-7: worst setup +5.2 ps at SS, worst hold +0.8 ps at SS and
-+1.6 ps at FF), and the clock, area and Vt targets of the block's own scripts hold. The database must be taken from the
-release commit's build, since the GDS of swap-1 lacks the router's patches.
+On make-2, slack is met in both modes at every corner (signoff-8: worst setup +10.4 ps at SS, worst hold +2.1 ps at SS,
++6.9 ps at TT and +0.7 ps at FF), and the clock, area and Vt targets of the block's own scripts hold. The database must be
+taken from the release commit's build (``make signoff``), whose GDS holds the router's patches.

@@ -9,43 +9,39 @@ carries the panel compensation engine's 256-bit table bus across the die. It is 
 
 ![final layout](runs/layout_final.png)
 
-The picture shows the final database (run swap-4, drawn again from it and equal to the picture of swap-1, since only cell
-flavours differ), 275 x 207 um, drawn by cell: SRAMs in dark red (line-buffer walls at the
+The picture shows the final database of run make-2, 275 x 207 um, drawn by cell: SRAMs in dark red (line-buffer walls at the
 west and east edges, the rate-buffer pair on the north edge, the reorder SRAMs on the south edge), entropy decoders and rate
 buffers' logic in blue, dequantizer and transform in orange, reconstruction in green, reorder and lanes in purple, stream input
-in teal, table bus in pink, registers in olive. Grey is logic whose instance name carries no unit (85,674 cells that synthesis names by number, such
-as `_147932_`). It is drawn by `flow/layout_boxes.tcl` and `flow/layout_picture.py`; the finish
-stage's own picture of the GDS of swap-4 is `runs/layout_final_gds.png`.
+in teal, table bus in pink, registers in olive. Grey is every cell whose instance name carries no unit: 95,608 of the 115,004,
+those that synthesis names by number (such as `_147932_`) and the clock-tree, repair and hold cells that the flow adds. It is
+drawn by `flow/layout_boxes.tcl` and `flow/layout_picture.py`. The file is byte for byte swap-4's picture: the two layouts
+differ in wires and cell flavours, which it does not draw. The finish stage's own picture of the GDS of make-2 is
+`runs/layout_final_gds.png`.
 
 ## Status and release 1.0
 
-The design is not signed off yet. Release 1.0 is the commit that carries this README. Its recorded layout is run swap-4,
-made by the flow of commit 1800ca9 (runs place-4 to eco-4 stage by stage, then the swap stage of commit e5cbebb; records in
-[runs/runs.rst](runs/runs.rst)). swap-4 has the cells, placement and wires of swap-1 and swap-2 and differs only in the
-threshold-voltage flavour of 65 cells. The whole sign-off run signoff-5 judged swap-1, and the partial runs signoff-6 (drc,
-lvs, routing, slack) and signoff-7 (slack, electrical, clocks) judged what changed since. On swap-4 every check of those runs
-passes, and so do our own clock, area and Vt scripts, but no whole run was made on it.
-
-`make signoff` from a clean checkout (run make-1) repeated route-3 exactly, on a machine where detailed routing takes 156
-minutes. Since then the ECO stage reads the route stage's SPEF instead of extracting, and routes again only the nets whose
-pins changed (commit ba5aca5), where it used to route every signal net again. Its choices are those of eco-4, but its wires
-differ, so the flow of this commit no longer makes swap-4 exactly. Its own result, eco-5, routes clean and keeps the timing
-close to the route's (setup -0.5 ps at SS, hold +4.0 ps at FF, where eco-4 had -9.0 and -0.2 ps), and the swap stage's
-choice on it leaves +10.4 ps of setup, +4.0 ps of hold and 74.0 ps of core_clk spread in the flow (swap-5). The finish stage
-and the whole sign-off run on it are not recorded yet.
+The design is signed off: `make signoff` rebuilt the layout from a clean checkout and the whole `signoff` run on it printed
+`SIGNOFF PASS fonyod_dsc: 28 passed` (runs make-2 and signoff-8, with the check lines in
+[runs/signoff8_summary.txt](runs/signoff8_summary.txt)). Our own scripts in the same `make signoff` passed too: clock,
+area and Vt checks, the scan shift of the final database, the four-state reset check and the hand-off views against the flat
+block. Release 1.0 is the commit that carries this README.
 
 The release contains the RTL, the flow and constraints that rebuild the GDS from synthesis, the sign-off configuration, our own
 checks, the hand-off views that `make views` writes (GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, Liberty models
 per mode at SS, TT and FF), the [integration notes](doc/integration.rst) and the [skew plan](doc/skew_plan.rst).
 
+The layout was made by the flow of commit a081dc4 in a clone that started clean at commit 1800ca9 and was brought forward
+twice while make ran; the files that the stages up to detailed routing read are equal in content at both commits, and the
+later stages ran at the commits that carry their present scripts (records make-1, eco-5, swap-5 and make-2 in
+[runs/runs.rst](runs/runs.rst)). The chain ran for 6 h 51 min on a 15-core machine at 2.0 GHz, not counting a stop during
+the first finish run, after which the finish stage ran again in full.
+
 Closed on this layout: the rtl check passes, since synthesis maps register arrays to flops word by word (run place-4); no
-clock pin exceeds 55 ps at TT before or after the ECO (worst 47.2 ps); hold cells fell from 11,868 (7.00% of the area) to
-3,414 (2.08%) once the scan chains follow the clock leaves; one ECO round and a swap stage replace the two full-route rounds
-of eco-3; drc and routing pass since the swap stage applies its swaps to the database as routed (swap-2); and the last two
-misses are closed in the swap stage (swap-4). The port path from `scan_in[0]` read 8 ps more hold in the flow than in
-sign-off, because the flow's two-corner session references port delays to a different register than sign-off's one-corner
-sessions, so port paths are now held to a target that carries that lead, and the capturing register took RVT (-1.0 to
-+1.6 ps). Two clock gates of engine 0's block buffer took RVT, which brings the core_clk skew from 80.6 to 74.0 ps.
+clock pin exceeds 55 ps at TT before or after the ECO (worst 47.1 ps); hold cells fell from 11,868 (7.00% of the area) to
+3,414 (2.08%) once the scan chains follow the clock leaves; one ECO round, which routes only the nets whose pins changed, and a
+swap stage that applies its swaps to the database as routed replace the full-route rounds of eco-3; and the port paths are held
+in the swap stage to a target that carries the difference between the flow's two-corner session and sign-off's one-corner
+sessions, while two clock gates of engine 0's block buffer take RVT to bring the core_clk skew under 80 ps.
 
 The pending list ([signoff/pending](signoff/pending)) is empty.
 
@@ -55,26 +51,28 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 
 | target | limit | result | run |
 |---|---|---|---|
-| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` under `signoff --only bench` |
-| bench | every run passes | 17 of 17 items | signoff-5 |
-| mutants, coverage, equivalence, gate-level simulation | pass | pass | signoff-5 |
-| rtl check (registers against the RTL) | pass | passes; 2 of 56,182 compare points rest on 20,000 random cycles | signoff-5 |
-| cells | about 50,000 | 109,132 placed, 115,004 routed, see below | place-4, swap-1 |
+| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` in signoff-8 |
+| bench | every run passes | 17 of 17 items | signoff-8 |
+| mutants, coverage, equivalence, gate-level simulation | pass | pass (2 control mutants survive, see below) | signoff-8 |
+| rtl check (registers against the RTL) | pass | passes; 2 of 56,182 compare points rest on 20,000 random cycles | signoff-8 |
+| cells | about 50,000 | 109,132 placed, 115,004 routed, see below | place-4, make-2 |
 | placed setup at SS, ideal clocks | core_clk WNS no worse than -44 ps | core_clk -4.1 ps, others met | place-4 |
-| setup and hold in both modes at SS, TT and FF, extracted | met | setup +5.2 ps at SS (func); hold +0.8 ps at SS and +1.6 ps at FF, both modes | signoff-7 on swap-4 |
-| slew, capacitance and fanout at SS, TT and FF | within the limits | passes | signoff-7 on swap-4 |
-| clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; the flow's TT session finds 47.2 ps at worst | signoff-7 on swap-4, flow TT session on eco-4 |
-| insertion delay per tree | 350 ps or less | core_clk 309.2 ps, fm_clk 269.6 ps, link_clk 228.2 ps, apb_clk 102.0 ps at SS | swap-4, `scripts/check_insertion.tcl` |
-| common core_clk arrival | 290 ps at SS | 248.5 ps | swap-4 |
-| core_clk skew outside the offset groups | 80 ps or less | 74.0 ps at SS, 65.5 ps at FF | swap-4, `scripts/check_skew.tcl` |
-| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -60.5 ps (plan -60), lb_sram -24.5 ps (plan -30), recon_loop +14.7 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | swap-4, `scripts/check_offsets.tcl` |
-| hold-fix cells | under 10% of cell area | 2.08% (3,414 cells, 343.0 of 16,470.8 um2) | swap-4, `scripts/check_hold_area.tcl` |
-| SLVT share | at most 25% of cells | 19.55% | swap-4, `scripts/check_slvt.tcl` |
-| utilization at the outline | 53% at the floorplan | 52.58% after the scan swap, 55.02% routed; outline frozen at 274.914 x 206.820 um | place-4, swap-1 |
-| scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | `make scan-shift` on swap-4 |
-| no unknown control output after reset | none | none (2,118 core_clk cycles) | `make xcheck` at the commit of swap-4 |
-| hand-off views against the flat block | within 5 ps | passes | `make -j2 view-check` on swap-1 |
-| static IR drop per rail | 3% or less | VDD 2.46% (17.2 mV), VSS 2.21% (15.5 mV), fed at the 50 um bump pitch | signoff-5 |
+| setup and hold in both modes at SS, TT and FF, extracted | met | setup +10.4 ps at SS (func); hold +2.1 ps at SS, +6.9 ps at TT, +0.7 ps at FF, both modes | signoff-8 |
+| slew, capacitance and fanout at SS, TT and FF | within the limits | passes | signoff-8 |
+| clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; the flow's TT session after the ECO finds 47.1 ps at worst | signoff-8, make-2 |
+| DRC, LVS, routing, parasitics | pass | pass (DRC on 118 of 588 windows, as the command draws them) | signoff-8 |
+| insertion delay per tree | 350 ps or less | core_clk 310.4 ps, fm_clk 269.4 ps, link_clk 226.9 ps, apb_clk 102.3 ps at SS | make-2, `scripts/check_insertion.tcl` |
+| common core_clk arrival | 290 ps at SS | 249.9 ps | make-2 |
+| core_clk skew outside the offset groups | 80 ps or less | 74.0 ps at SS, 61.9 ps at FF | make-2, `scripts/check_skew.tcl` |
+| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -61.7 ps (plan -60), lb_sram -26.1 ps (plan -30), recon_loop +14.8 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | make-2, `scripts/check_offsets.tcl` |
+| hold-fix cells | under 10% of cell area | 2.08% (3,414 cells, 343.0 of 16,470.8 um2) | make-2, `scripts/check_hold_area.tcl` |
+| SLVT share | at most 25% of cells | 19.51% (22,433 cells) | make-2, `scripts/check_slvt.tcl` |
+| utilization at the outline | 53% at the floorplan | 52.58% after the scan swap, 55.02% routed; outline frozen at 274.914 x 206.820 um | place-4, make-2 |
+| scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | `make scan-shift` on make-2 |
+| no unknown control output after reset | none | none (2,118 core_clk cycles) | `make xcheck` at commit a081dc4 |
+| hand-off views against the flat block | within 5 ps | passes (0 of 171 figures off) | `make -j2 view-check` on make-2 |
+| static IR drop per rail | 3% or less | VDD 2.46% (17.2 mV), VSS 2.20% (15.4 mV), fed at the 50 um bump pitch; near the rate-buffer pair 1.72% and 1.86% | signoff-8, `scripts/ir_region.py` |
+| power on the workload | none set | 105.51 mW | signoff-8 |
 
 The placed design has 109,132 cells against the planned 50,000. It holds 18,048 flops, and each flop is a cell: the three
 entropy decoders of an engine hold 1,776 (landing register, two-word funnel and aligned window), the two block-buffer entries
@@ -92,17 +90,24 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 - Two control mutants survive the bench. The reset of `skid_valid` in `rtl/output_lane.sv` is also forced by the output
   register's own reset one cycle later, and the block tags that `rtl/reconstruction.sv` loads at `start` do not change between
   starts, so neither change reaches a port. Both stay listed; the bar of 14 of 20 holds with 18 (`signoff --only mutants`).
-- The pointer loop misses by up to 4.6 ps after detailed routing of the rebuilt layout (route-3) and meets with 11.0 ps once
-  the ECO's threshold-voltage swaps are in (swap-1), so the refill select stays decoded inside the loop cycle and no RTL
-  change was made.
+- The pointer loop misses by up to 4.6 ps after detailed routing of the rebuilt layout (route-3 and make-1) and meets once the
+  ECO's threshold-voltage swaps are in: +16.5 ps at SS in sign-off (signoff-8, `valid_bits` to `aligned`). The refill select
+  stays decoded inside the loop cycle and no RTL change was made.
+- Hold at FF passes by 0.7 ps in sign-off (signoff-8), on the port path from `scan_in[0]` to chain 0's first register, which
+  the flow's two-corner session reads as +4.0 ps. A port path's hold depends on which register sign-off takes as the port's
+  reference, so a small change elsewhere in the tree can move it.
 - The Liberty models carry no OCV and no port driver (write_timing_model drops both), and give an output the late
-  clock-to-output only. Against the whole SDC they read up to 61.1 ps high on setup and 33.1 ps high on hold (view check on
-  swap-1). The integration notes give the parent's margins.
-- The whole chain misses the six hours it aims at on the 2.0 GHz machine of make-1: synthesis to the routed and extracted
-  database took 3 h 45 min there, 156 minutes of it in the detailed route stage, before the ECO, the swap and finish stages
-  and the sign-off run (87 minutes on the faster machine of signoff-5). The ECO now routes only the nets whose pins changed
-  (226 in eco-5), but the router still visits the whole die in its first two passes, so its detailed route took 79 minutes
-  on make-1's machine, about half of the route stage's 143.
+  clock-to-output only. Against the whole SDC they read up to 60.3 ps high on setup and 32.9 ps high on hold (view check on
+  make-2). The integration notes give the parent's margins.
+- The whole chain misses the six hours it aims at on the 2.0 GHz machine of make-1 and make-2: it took 6 h 51 min, of which
+  156 minutes in the route stage, 106 in the ECO and 67.5 in the sign-off run. The ECO routes only the nets whose pins
+  changed (226 in eco-5), but the router still visits the whole die in its first two passes, so its detailed route took 79
+  minutes, about half of the route stage's 143. The causes that the ECO mends (the two rate-buffer SRAM branches late after
+  routing, slew misses and register inputs short of hold) are not yet fixed in the stages that make them, and the route
+  stage's crowded M2 (most of the first pass's 28,644 markers) was not treated with other global-route layer adjustments.
+- The clock-tree, route and ECO stages write their database before their last reports, so one stopped in its last minutes
+  leaves a database that make takes as done. The finish stage writes its database under a temporary name and renames it
+  at its end; the other stages were left as they are, since a change to them rebuilds the layout.
 - CI takes 34.5 minutes (ci-1), against the 20 it aims at: the function checks end after 4 minutes, and the flow through
   placement takes the rest, 18 minutes of it in global placement and scan stitching at four threads.
 - The tree stage's hold margin of 15 ps lies near the 99th percentile of what extraction takes off the placement estimate at FF
@@ -126,7 +131,7 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 | `tests/` | the case generator, generated cases, and our own checks with their bad inputs |
 | `constraints/` | SDC for the modes `func` and `shift`, and the SDC that the flow reads |
 | `flow/` | ORFS configuration for synthesis and our own Tcl stages from floorplan to GDS |
-| `scripts/` | clock, area and outline checks on the final database |
+| `scripts/` | clock, area and outline checks on the final database, and measurements on it (hold drift, IR drop near a macro group) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, skew plan and integration notes |
 | `runs/` | run table, run records, report excerpts and layout pictures |
@@ -146,6 +151,6 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 | `make views` | hand-off views from the final database: netlist, abstract LEF, SPEF, SDC per mode, Liberty per mode at SS, TT and FF, GDS |
 | `make -j2 view-check` | the abstract and each timing model in a wrapper against the flat routed block, per mode and corner, into `build/view_check/` |
 | `make xcheck`, `make scan-shift` | the four-state reset check in Icarus, and the scan shift simulation of the placed netlist |
-| `make signoff` | everything to GDS, then the whole `signoff` run beside the views and our own checks (3 h 45 min to the routed database alone on the machine of make-1, stage times in runs/runs.rst; outside CI) |
+| `make signoff` | everything to GDS, then the whole `signoff` run beside the views and our own checks (6 h 51 min on the machine of make-2, stage times in runs/runs.rst; outside CI) |
 
 `build/` is where every run writes. It can be a link to a cache folder.
