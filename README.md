@@ -104,7 +104,9 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
   changed (226 in eco-5), but the router still visits the whole die in its first two passes, so its detailed route took 79
   minutes, about half of the route stage's 143. The causes that the ECO mends (the two rate-buffer SRAM branches late after
   routing, slew misses and register inputs short of hold) are not yet fixed in the stages that make them, and the route
-  stage's crowded M2 (most of the first pass's 28,644 markers) was not treated with other global-route layer adjustments.
+  stage's crowded M2 (most of the first pass's 28,644 markers) is treated only in the experiment grl-1: layer adjustments
+  of 0.65, 0.50 and 0.15 took the detailed route from 143 to 129 minutes and setup after it from -24.1 to -14.1 ps, but are
+  not in the flow, since adopting them rebuilds the signed-off layout.
 - The clock-tree, route and ECO stages write their database before their last reports, so one stopped in its last minutes
   leaves a database that make takes as done. The finish stage writes its database under a temporary name and renames it
   at its end; the other stages were left as they are, since a change to them rebuilds the layout.
