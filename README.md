@@ -20,11 +20,15 @@ differ in wires and cell flavours, which it does not draw. The finish stage's ow
 
 ## Status and release 1.0
 
-The design is signed off: `make signoff` rebuilt the layout from a clean checkout and the whole `signoff` run on it printed
-`SIGNOFF PASS fonyod_dsc: 28 passed` (runs make-2 and signoff-8, with the check lines in
-[runs/signoff8_summary.txt](runs/signoff8_summary.txt)). Our own scripts in the same `make signoff` passed too: clock,
-area and Vt checks, the scan shift of the final database, the four-state reset check and the hand-off views against the flat
-block. Release 1.0 is the commit that carries this README.
+Release 1.0 (commit fd0c4b5) was signed off on one build only: `make signoff` rebuilt the layout from a clean checkout and
+the whole `signoff` run on it printed `SIGNOFF PASS fonyod_dsc: 28 passed` (runs make-2 and signoff-8, with the check lines
+in [runs/signoff8_summary.txt](runs/signoff8_summary.txt)). Our own scripts in the same `make signoff` passed too.
+
+A second rebuild of the same commit from a clean checkout, on another 15-core machine (2.45 GHz), did not repeat it: its
+sign-off run printed `SIGNOFF FAIL fonyod_dsc (not signed off): 27 passed; failed: slack`, with hold at FF missed by 0.26 ps
+in both modes on the port path from `scan_in[0]` to chain 0's first register (run rebuild-1 in
+[runs/runs.rst](runs/runs.rst)). Every other check and our own scripts passed there. The block is therefore not signed off
+for any rebuild, and the miss stands in [signoff/pending](signoff/pending) until a rebuild of the next release passes.
 
 The release contains the RTL, the flow and constraints that rebuild the GDS from synthesis, the sign-off configuration, our own
 checks, the hand-off views that `make views` writes (GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, Liberty models
@@ -43,7 +47,7 @@ swap stage that applies its swaps to the database as routed replace the full-rou
 in the swap stage to a target that carries the difference between the flow's two-corner session and sign-off's one-corner
 sessions, while two clock gates of engine 0's block buffer take RVT to bring the core_clk skew under 80 ps.
 
-The pending list ([signoff/pending](signoff/pending)) is empty.
+The pending list ([signoff/pending](signoff/pending)) holds the rebuild's hold miss at FF, in both modes.
 
 ## Targets and results
 
