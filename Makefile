@@ -4,6 +4,7 @@ CONFIG       := signoff/fonyod_dsc.toml
 PYTHON       ?= python3
 
 .DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
 
 include flow/flow.mk
 include flow/backend.mk

@@ -24,10 +24,11 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(BACKEND_DIR)/route
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(BACKEND_DIR)/eco.tcl $(BACKEND_DIR)/eco_procs.tcl \
   $(BACKEND_DIR)/eco_clock.tcl $(CLOCK_TCL) $(REPORT_TCL)
 	$(call stage,eco_clock)
-	$(call stage,eco)
-	cd $(PROJECT_ROOT) && FLOW_OUT=$(FLOW_OUT) ECO_DATABASE=$@ ECO_CLOCK_REPORT=$(FLOW_OUT)/reports/eco_clock_after.txt \
+	$(call stage,eco,ECO_OUTPUT=$@.part)
+	cd $(PROJECT_ROOT) && FLOW_OUT=$(FLOW_OUT) ECO_DATABASE=$@.part ECO_CLOCK_REPORT=$(FLOW_OUT)/reports/eco_clock_after.txt \
 	  openroad -no_init -threads $(NUM_CORES) -exit $(BACKEND_DIR)/eco_clock.tcl > $(FLOW_OUT)/logs/eco_clock_after.log 2>&1 || \
 	  { tail -n 30 $(FLOW_OUT)/logs/eco_clock_after.log; exit 1; }
+	mv $@.part $@
 
 # The ECO's re-route moves wires, and what it leaves under the timing targets is mended by threshold-voltage swaps
 # on the routed wires.

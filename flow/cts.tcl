@@ -613,4 +613,5 @@ stage_report cts_timing
 set stage_name cts
 source [file join [file dirname [info script]] timing_report.tcl]
 
-write_db $flow_out/4_1_cts.odb
+write_db $flow_out/4_1_cts.odb.part
+file rename -force $flow_out/4_1_cts.odb.part $flow_out/4_1_cts.odb

@@ -22,8 +22,9 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-write_db $flow_out/3_2_place.odb
+write_db $flow_out/3_2_place.odb.part
 
 # REPORTS
 set stage_name place
 source [file join [file dirname [info script]] timing_report.tcl]
+file rename -force $flow_out/3_2_place.odb.part $flow_out/3_2_place.odb

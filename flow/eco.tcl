@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 # new extraction: extraction drops the router's patches in memory, and the detailed route over kept wires of the
 # trials on eco-2 and eco-3, which extracted first, rose to 1.3 million markers within its first pass.
 # Environment: FLOW_OUT; ECO_INPUT (default FLOW_OUT/5_2_route.odb) with its SPEF beside it (ECO_SPEF, default the
-# input's name with .spef); ECO_OUTPUT (default FLOW_OUT/5_3_eco.odb); ECO_CLOCK_LIST, the TT session's list of clock
+# input's name with .spef); ECO_OUTPUT (default FLOW_OUT/5_3_eco.odb; make names it .part until the TT session after the
+# ECO has run); ECO_CLOCK_LIST, the TT session's list of clock
 # drivers (default FLOW_OUT/reports/eco_clock_drivers.txt).
 set stage_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$::env(FLOW_OUT)/5_2_route.odb"}]
 set eco_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "[file rootname $stage_input].spef"}]
@@ -353,9 +354,9 @@ puts "eco: $changed cells or nets changed"
 
 if {$route_needed} {
   # GLOBAL ROUTE
-  set_global_routing_layer_adjustment M2 0.50
-  set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-M7 0.20
+  set_global_routing_layer_adjustment M2 0.65
+  set_global_routing_layer_adjustment M3 0.50
+  set_global_routing_layer_adjustment M4-M7 0.15
   global_route -congestion_iterations 100 -congestion_report_file $flow_out/reports/congestion_eco.rpt -verbose
 
   # SIGNAL WIRES
@@ -410,7 +411,7 @@ if {$route_needed} {
 write_db $eco_output
 
 # REPORTS
-annotate_parasitics [file rootname $eco_output].spef
+annotate_parasitics [regsub {\.odb(\.part)?$} $eco_output .spef]
 stage_report eco
 set report [open $flow_out/reports/eco.txt a]
 puts $report "eco_changes $changed"

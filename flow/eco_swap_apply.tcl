@@ -21,4 +21,5 @@ foreach line [split [string trim [exec cat $flow_out/reports/eco_swap_list.txt]]
   incr count
 }
 puts "eco swap: $count swaps applied"
-write_db $flow_out/5_4_swap.odb
+write_db $flow_out/5_4_swap.odb.part
+file rename -force $flow_out/5_4_swap.odb.part $flow_out/5_4_swap.odb

@@ -178,4 +178,5 @@ puts $report [format "utilization_pct %.2f" [expr {100.0 * ($std_area + $macro_a
 close $report
 puts [exec cat $flow_out/reports/floorplan.txt]
 
-write_db $flow_out/2_1_floorplan.odb
+write_db $flow_out/2_1_floorplan.odb.part
+file rename -force $flow_out/2_1_floorplan.odb.part $flow_out/2_1_floorplan.odb

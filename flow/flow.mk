@@ -17,8 +17,11 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(O
 # Own stages run from the project root, one OpenROAD session each. Every stage reads the constraints afresh,
 # so only the timing-driven stages depend on them.
 # A constraint whose object matches nothing (a port, pin, instance, net or clock not found) stops the stage, as an error does.
+# Each stage writes its database under a temporary name and renames it as its last step, so that a stage stopped part
+# way leaves no database that make would take as done. A recipe that fails later loses its target (.DELETE_ON_ERROR).
+# The second argument adds settings to the stage's environment.
 stage = mkdir -p $(FLOW_OUT)/logs && cd $(PROJECT_ROOT) && \
-        FLOW_OUT=$(FLOW_OUT) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+        FLOW_OUT=$(FLOW_OUT) SYNTH_NETLIST=$(SYNTH_NETLIST) $(2) \
         openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/$(1).tcl > $(FLOW_OUT)/logs/$(1).log 2>&1 || \
         { tail -n 30 $(FLOW_OUT)/logs/$(1).log; exit 1; }; \
         ! grep -E 'STA-(0349|0351|0361|0363|0366|0471)\]' $(FLOW_OUT)/logs/$(1).log

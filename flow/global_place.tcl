@@ -14,4 +14,5 @@ source [file join [file dirname [info script]] pins.tcl]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $density
 
-write_db $flow_out/3_0_global_place.odb
+write_db $flow_out/3_0_global_place.odb.part
+file rename -force $flow_out/3_0_global_place.odb.part $flow_out/3_0_global_place.odb

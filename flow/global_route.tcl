@@ -10,10 +10,12 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Pin access and the rails crowd M2 and M3, so they keep more in reserve than the upper layers. The M6 table
-# bus and the M5 straps over the SRAM walls are already in the layers' blockages.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.20
+# bus and the M5 straps over the SRAM walls are already in the layers' blockages. With 0.50, 0.35 and 0.20 most of
+# the detailed router's first-pass markers stood on M2, and these values moved wire up to M4 and M5, took the
+# detailed route from 143 to 129 minutes and left 10 ps more setup after it (run grl-1).
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # GLOBAL ROUTE
 # The router stops with an error if it cannot remove the overflow, which stops the stage here.
@@ -37,4 +39,5 @@ global_route -congestion_iterations 100 -congestion_report_file $flow_out/report
 estimate_parasitics -global_routing
 
 stage_report global_route
-write_db $flow_out/5_1_global_route.odb
+write_db $flow_out/5_1_global_route.odb.part
+file rename -force $flow_out/5_1_global_route.odb.part $flow_out/5_1_global_route.odb

@@ -96,4 +96,5 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $flow_out/2_3_pdn.odb
+write_db $flow_out/2_3_pdn.odb.part
+file rename -force $flow_out/2_3_pdn.odb.part $flow_out/2_3_pdn.odb

@@ -35,7 +35,7 @@ set open_nets [unrouted_nets]
 if {[llength $open_nets]} {
   error "[llength $open_nets] nets left unrouted: [lrange $open_nets 0 9]"
 }
-write_db $flow_out/5_2_route.odb
+write_db $flow_out/5_2_route.odb.part
 
 # REPORTS
 # Extraction drops the router's patches, so it comes after the database is written.
@@ -46,3 +46,4 @@ set report [open $flow_out/reports/route.txt a]
 puts $report "router_violations $violations"
 close $report
 puts "router_violations $violations"
+file rename -force $flow_out/5_2_route.odb.part $flow_out/5_2_route.odb

@@ -48,4 +48,5 @@ puts $report [format "utilization_pct %.2f" [expr {100.0 * ($std_area + $macro_a
 close $report
 puts [exec cat $flow_out/reports/scan_swap.txt]
 
-write_db $flow_out/2_2_scan.odb
+write_db $flow_out/2_2_scan.odb.part
+file rename -force $flow_out/2_2_scan.odb.part $flow_out/2_2_scan.odb

@@ -29,4 +29,5 @@ estimate_parasitics -placement
 repair_design
 report_design_area
 
-write_db $flow_out/3_1_stitch.odb
+write_db $flow_out/3_1_stitch.odb.part
+file rename -force $flow_out/3_1_stitch.odb.part $flow_out/3_1_stitch.odb
