@@ -7,6 +7,10 @@
 # registers of one leaf net follow each other, and the next leaf is chosen by its distance plus a penalty on any
 # later clock arrival at the fast corner, where hold binds. Buffers that the placement repair put on the old scan
 # links are removed. Needs FLOW_OUT, the procedures of clock_arrival.tcl and up-to-date arrivals.
+# The first register is the one nearest the scan_in pin among those clocked no later at FF than the mean of its
+# clock's registers. Sign-off references the port's input delay to the register nearest that mean, so the port
+# path then keeps at least its own delay as hold margin; on rebuild-1 the first register was clocked 60 ps after the
+# reference and missed hold by 0.26 ps.
 
 namespace eval scan_order {
   # um of distance that one ps of later arrival at the next leaf is worth
@@ -77,6 +81,61 @@ proc scan_order::chains {} {
   return $chains
 }
 
+proc scan_order::port_xy {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Mean fast-corner arrival of each clock's registers (ps), and the clock of each register by name
+proc scan_order::references {} {
+  variable reference
+  variable register_clock
+  foreach clock {core_clk link_clk fm_clk apb_clk} {
+    set total 0.0
+    set count 0
+    foreach pin [clock_sinks $clock] {
+      lassign [clock_arrival $pin fast] early late
+      if {$early eq "" || $late eq ""} {
+        error "no clock arrival at [get_full_name $pin]"
+      }
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+      set register_clock([[[sta::sta_to_db_pin $pin] getInst] getName]) $clock
+    }
+    if {!$count} {
+      error "clock $clock reaches no register"
+    }
+    set reference($clock) [expr {$total / $count}]
+  }
+}
+
+# The register of a chain that starts it: nearest the scan_in pin among those clocked no later than the reference,
+# or the earliest if none is
+proc scan_order::first_register {chain index} {
+  variable reference
+  variable register_clock
+  set clock $register_clock([[lindex $chain end] getName])
+  set port [port_xy "scan_in\[$index\]"]
+  set best ""
+  set earliest ""
+  foreach inst [lrange $chain 0 end-1] {
+    set arrival [lindex [clock_of $inst] 1]
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $inst
+      set earliest_arrival $arrival
+    }
+    if {$arrival > $reference($clock)} continue
+    set span [distance $port [xy $inst]]
+    if {$best eq "" || $span < $best_span} {
+      set best $inst
+      set best_span $span
+    }
+  }
+  set first [expr {$best eq "" ? $earliest : $best}]
+  return [list $first [distance $port [xy $first]] [expr {[lindex [clock_of $first] 1] - $reference($clock)}]]
+}
+
 # Leaf net and fast-corner arrival (mean of early and late, ps) of a register's clock pin
 proc scan_order::clock_of {inst} {
   variable clock_cache
@@ -93,7 +152,7 @@ proc scan_order::clock_of {inst} {
   return $clock_cache($inst)
 }
 
-proc scan_order::order {chain} {
+proc scan_order::order {chain first} {
   variable penalty_um_per_ps
   set last [lindex $chain end]
   set leaves [dict create]
@@ -101,10 +160,10 @@ proc scan_order::order {chain} {
     lassign [clock_of $inst] leaf arrival
     dict lappend leaves $leaf [list $inst [xy $inst] $arrival]
   }
-  # The tour starts at the leaf of the chain's first register, next to its scan_in port.
-  set here [xy [lindex $chain 0]]
-  set start [lindex [clock_of [lindex $chain 0]] 0]
-  set arrival_here [lindex [clock_of [lindex $chain 0]] 1]
+  # The tour starts at the leaf of the first register, which is taken first there.
+  set here [xy $first]
+  set start [lindex [clock_of $first] 0]
+  set arrival_here [lindex [clock_of $first] 1]
   set ordered {}
   set next_leaf $start
   while {[dict size $leaves]} {
@@ -169,9 +228,14 @@ proc scan_order::restitch {} {
   set report [open $::env(FLOW_OUT)/reports/scan_order.txt w]
   set removed 0
   set index 0
+  references
   foreach chain [chains] {
     set before [wire_length $chain]
-    set new [order $chain]
+    lassign [first_register $chain $index] first span lead
+    set new [order $chain $first]
+    if {[lindex $new 0] ne $first} {
+      error "chain $index: the new order does not start at [$first getName]"
+    }
     if {[llength $new] != [llength $chain] || [llength [lsort -unique $new]] != [llength $chain]} {
       error "chain $index: the new order does not hold the same registers"
     }
@@ -233,6 +297,8 @@ proc scan_order::restitch {} {
     }
     puts $report [format "chain %d: %d registers on %d leaves, %d leaf changes; link wire %.0f um before, %.0f um after" \
       $index [llength $new] $leaves $changes $before [wire_length $new]]
+    puts $report [format "chain %d: starts at %s, %.1f um from scan_in, clocked %+.1f ps from the FF reference; ends at %s, %.1f um from scan_out" \
+      $index [$first getName] $span $lead [[lindex $new end] getName] [distance [xy [lindex $new end]] [port_xy "scan_out\[$index\]"]]]
     incr index
   }
   puts $report "scan link buffers removed: $removed"

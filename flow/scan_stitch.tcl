@@ -1,7 +1,11 @@
 # SCAN CHAINS
-# Chains never mix clocks: 0 to 4 shift on core_clk, 5 on link_clk, 6 on fm_clk and 7 on apb_clk. Each domain's
-# scan flops are ordered along east-west bands that alternate in direction, and core_clk's order is cut into five
-# equal chains. SDFH has only QN, so each chain inverts at every stage.
+# Chains never mix clocks: 0 to 4 shift on core_clk, 5 on link_clk, 6 on fm_clk and 7 on apb_clk. SDFH has only QN,
+# so each chain inverts at every stage.
+# The scan pins stand together on the north edge, and every chain starts and ends next to them. A chain that starts
+# far from its scan_in pin leaves the port path with a long wire onto a leaf that the port reference does not follow,
+# which cost hold at FF on a rebuild (run rebuild-1). Each domain's flops are sorted by their angle about the pins
+# into wedges of equal count, two for each chain: the chain runs out through the first in rings of 10 um around the
+# pins, alternating in direction, and back through the second.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -83,20 +87,49 @@ proc first_stage {inst domain} {
   return [expr {$source_clock ne "" && $source_clock ne $domain}]
 }
 
-proc band_order {insts} {
-  set band 10.0
+proc pin_xy {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Items {angle radius inst} in rings of 10 um, outward or inward, each ring along the angle in alternate directions
+proc ring_order {items outward} {
   set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set row [expr {int($y / ($band * [[ord::get_db_block] getDefUnits]))}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+  foreach item $items {
+    lassign $item angle radius inst
+    set ring [expr {int($radius / 10.0)}]
+    lappend keyed [list $ring [expr {$ring % 2 ? -$angle : $angle}] $inst]
   }
+  set direction [expr {$outward ? "-increasing" : "-decreasing"}]
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach item [lsort -integer -index 0 $direction [lsort -real -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
+}
+
+# The flops of one domain in chains of the given lengths, each out and back about the origin
+proc wedge_chains {insts origin lengths} {
+  lassign $origin origin_x origin_y
+  set dbu [[ord::get_db_block] getDefUnits]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set dx [expr {$x / double($dbu) - $origin_x}]
+    set dy [expr {$origin_y - $y / double($dbu)}]
+    lappend keyed [list [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}] $inst]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set chains {}
+  set start 0
+  foreach length $lengths {
+    set wedge [lrange $keyed $start [expr {$start + $length - 1}]]
+    set half [expr {$length / 2}]
+    lappend chains [concat [ring_order [lrange $wedge 0 [expr {$half - 1}]] 1] [ring_order [lrange $wedge $half end] 0]]
+    incr start $length
+  }
+  return $chains
 }
 
 proc net_of {iterm name} {
@@ -128,14 +161,21 @@ foreach inst [$block getInsts] {
   dict lappend members $domain $inst
 }
 
+# Chains of one clock share its flops equally, the last one taking what is left.
 set chains {}
 foreach domain [lsort -unique $chain_clocks] {
-  set ordered [band_order [dict get $members $domain]]
-  set count [llength [lsearch -all $chain_clocks $domain]]
-  set length [expr {([llength $ordered] + $count - 1) / $count}]
-  for {set i 0} {$i < $count} {incr i} {
-    dict lappend chains $domain [lrange $ordered [expr {$i * $length}] [expr {($i + 1) * $length - 1}]]
+  set indices [lsearch -all $chain_clocks $domain]
+  set total [llength [dict get $members $domain]]
+  set length [expr {($total + [llength $indices] - 1) / [llength $indices]}]
+  set lengths [lrepeat [expr {[llength $indices] - 1}] $length]
+  lappend lengths [expr {$total - $length * ([llength $indices] - 1)}]
+  set pins {}
+  foreach index $indices {
+    lappend pins [pin_xy "scan_in\[$index\]"] [pin_xy "scan_out\[$index\]"]
   }
+  set origin [list [expr {[tcl::mathop::+ {*}[lmap point $pins {lindex $point 0}]] / [llength $pins]}] \
+                   [expr {[tcl::mathop::+ {*}[lmap point $pins {lindex $point 1}]] / [llength $pins]}]]
+  dict set chains $domain [wedge_chains [dict get $members $domain] $origin $lengths]
 }
 
 # The shift enable joins here rather than at the swap: a net of some 20,000 loads during timing-driven placement
