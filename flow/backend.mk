@@ -4,7 +4,7 @@ REPORT_TCL   = $(BACKEND_DIR)/stage_report.tcl $(BACKEND_DIR)/parasitics.tcl
 FIGURES      = $(FLOW_OUT)/figures
 CHECKS       = $(PROJECT_ROOT)/scripts
 
-.PHONY: cts route eco finish views backend-checks
+.PHONY: cts route eco finish views picture backend-checks
 
 # The stages after placement run on a fixed number of threads, so that they repeat exactly: 8, and 12 for the two
 # that route in detail.
@@ -84,6 +84,21 @@ $(MODEL_VIEWS): $(VIEWS)/fonyod_dsc_%.lib: $(SDC_VIEWS) $(DESIGN_VIEWS) $(BACKEN
 	$(call view,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
 
 views: $(VIEWS)/fonyod_dsc.gds $(DESIGN_VIEWS) $(SDC_VIEWS) $(MODEL_VIEWS)
+
+# LAYOUT PICTURE
+# The cell counts per unit are printed from the log, and a log without them fails the target.
+PICTURE     = $(FIGURES)/layout_final.png
+PICTURE_LOG = $(FIGURES)/layout_boxes.log
+
+$(PICTURE): $(FLOW_OUT)/6_final.odb $(BACKEND_DIR)/layout_boxes.tcl $(BACKEND_DIR)/layout_picture.py
+	mkdir -p $(FIGURES) && cd $(PROJECT_ROOT) && rm -f $@ && \
+	DATABASE=$< BOXES=$(FIGURES)/layout_boxes.txt \
+	  openroad -no_init -threads 1 -exit $(BACKEND_DIR)/layout_boxes.tcl > $(PICTURE_LOG) 2>&1 && \
+	  grep -q '^standard cells ' $(PICTURE_LOG) || { tail -n 30 $(PICTURE_LOG); exit 1; }
+	sed -n '/^unit /,/^standard cells /p' $(PICTURE_LOG)
+	$(PYTHON) $(BACKEND_DIR)/layout_picture.py $(FIGURES)/layout_boxes.txt $@
+
+picture: $(PICTURE)
 
 # Clock, area and outline figures of the final database, each held to its target, and the skew plan table
 backend-checks: $(FLOW_OUT)/6_final.odb

@@ -9,13 +9,21 @@ carries the panel compensation engine's 256-bit table bus across the die. It is 
 
 ![final layout](runs/layout_final.png)
 
-The picture shows the final database of run make-2, 275 x 207 um, drawn by cell: SRAMs in dark red (line-buffer walls at the
-west and east edges, the rate-buffer pair on the north edge, the reorder SRAMs on the south edge), entropy decoders and rate
-buffers' logic in blue, dequantizer and transform in orange, reconstruction in green, reorder and lanes in purple, stream input
-in teal, table bus in pink, registers in olive. Grey is every cell whose instance name carries no unit: 95,608 of the 115,004,
-those that synthesis names by number (such as `_147932_`) and the clock-tree, repair and hold cells that the flow adds. It is
-drawn by `flow/layout_boxes.tcl` and `flow/layout_picture.py`. The file is byte for byte swap-4's picture: the two layouts
-differ in wires and cell flavours, which it does not draw. The finish stage's own picture of the GDS of make-2 is
+The picture shows the final database of run make-2 (275 x 207 um), drawn by `make picture` with `flow/layout_boxes.tcl` and
+`flow/layout_picture.py`. SRAMs are dark red, and every standard cell has the colour of its unit: entropy decoders and rate
+buffers in blue, dequantizer and transform in orange, reconstruction in green, reorder and output lanes in purple, stream input
+in teal, table bus in pink and registers in olive. A cell whose instance name gives its unit keeps it (19,396 of the 115,004,
+clock gates among them). Clock-tree buffers take the unit that most of the registers below them belong to, and dummy clock loads
+follow their driver (982 cells). The other 94,624 cells are coloured by a walk over the signal nets, outwards from the
+coloured cells, in which each cell takes the unit that most of its nearest coloured drivers and loads carry. Buffers first take
+only their loads into account, so hold and repair buffers join the registers that they feed. Two cells stay grey, the tie cells
+of the constant slice tags on the pixel outputs (`pix0_slice`, `pix1_slice`), because they reach no register. The decoders fill
+the north half on both sides of the rate-buffer pair, engine 0 to the west and engine 1 to the east, and engine 1's reach under
+the pair to the middle of the die. The stream input runs along the north edge beside the pair, and the register file sits in the
+north-east corner. Engine 0's transform lies across the middle of the west half. Engine 1's lies between the two reorder pairs,
+beside a blue strip of engine 0's block buffer (part of the decoder hierarchy), and engine 1's dequantizer extends east above
+its own reorder SRAMs. Reconstruction fills the channels between the line-buffer walls and the reorder SRAMs, and the reorder
+logic sits along the south edge, mostly in the corners under the walls. The finish stage's own picture of the GDS of make-2 is
 `runs/layout_final_gds.png`.
 
 ## Status and release 1.0
