@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/backend.mk
 include tests/checks.mk
 
-.PHONY: cases model-test bench mutants coverage early check-floorplan ci signoff clean
+.PHONY: cases model-test bench mutants coverage stitch early check-floorplan ci signoff clean
 
 # MODEL AND CASES
 cases:
@@ -30,6 +30,9 @@ coverage:
 	signoff run $(CONFIG) --only coverage --out $(BUILD_DIR)/signoff_coverage
 
 # PLACED DESIGN
+# CI stops here to start early sign-off, and goes on to detailed placement beside it.
+stitch: $(FLOW_OUT)/3_1_stitch.odb
+
 early: $(FLOW_OUT)/3_2_place.odb
 	signoff run $(CONFIG) --early $< --out $(BUILD_DIR)/signoff_early
 
@@ -47,6 +50,7 @@ SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 signoff: $(FLOW_OUT)/6_final.odb
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) -j2 signoff-command signoff-scripts
+	$(MAKE) check-margins || echo check-margins >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 
 # The command takes 10 cores, and our own scripts run beside it on at most 4.
@@ -59,6 +63,15 @@ signoff-scripts: $(FLOW_OUT)/6_final.odb
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(FLOW_OUT)/6_final.odb || echo scan-shift >> $(SIGNOFF_FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) -j2 view-check || echo view-check >> $(SIGNOFF_FAILED)
+
+# Sign-off's worst slack against the timing margins. MARGINS_REPORT can name another report, for example
+# tests/cases/margins_signoff8.json, the figures of release 1.0's sign-off, which keep too little hold at FF.
+MARGINS_REPORT ?= $(BUILD_DIR)/signoff_full/report.json
+
+.PHONY: check-margins
+
+check-margins:
+	$(PYTHON) scripts/check_margins.py $(MARGINS_REPORT)
 
 clean:
 	rm -rf $(BUILD_DIR)/*

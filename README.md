@@ -122,8 +122,11 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 - The clock-tree, route and ECO stages write their database before their last reports, so one stopped in its last minutes
   leaves a database that make takes as done. The finish stage writes its database under a temporary name and renames it
   at its end; the other stages were left as they are, since a change to them rebuilds the layout.
-- CI takes 34.5 minutes (ci-1), against the 20 it aims at: the function checks end after 4 minutes, and the flow through
-  placement takes the rest, 18 minutes of it in global placement and scan stitching at four threads.
+- CI takes 28.9 minutes (ci-3), against the 20 it aims at. Early sign-off reads the stitched database while detailed
+  placement runs beside it, and the floorplan check and its bad inputs follow side by side, so the wait is the flow through
+  scan stitching and about five minutes more. In ci-3 synthesis took 4.4 minutes, the power grid 3.4, global placement 10.6
+  and scan stitching 4.8, at four threads. On the stitched database, early sign-off judges the taps of the cells that lie on
+  a row (108,516 of 109,111 in ci-3).
 - The tree stage's hold margin of 15 ps lies near the 99th percentile of what extraction takes off the placement estimate at FF
   (17.4 ps; median 0.3 ps, worst 38.2 ps, on make-1's routed database); 324 of 22,932 endpoints near the bar lose more and are
   left to the later repairs. A wider margin was not tried.
@@ -157,7 +160,7 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, generated cases and signoff `lock,design,bench,mutants,coverage`, side by side with the flow through placement, `signoff --early`, the floorplan check and its bad input |
+| `bash .ci/run` | the test command: model self-test, generated cases and signoff `lock,design,bench,mutants,coverage`, side by side with the flow through scan stitching, then `signoff --early` on the stitched database beside detailed placement, and the floorplan check and its bad inputs on the placed database |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make mutants`, `make coverage` | the function checks of `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
