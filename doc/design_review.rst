@@ -4,8 +4,10 @@ Fonyod-DSC design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later by
 reading the plan against the requirements. Each finding below was worked as a concrete case, and the plan or the specification was
 changed. The last column names the bench run (``+test=NAME`` of the top-level testbench) or the layout run that covers it.
-Every bench run named here passes on the current RTL (``signoff --only bench``, 11 of 11 runs). Of the layout runs, the floorplan
-check and the placed timing have run (run place-2 in the run table), while the clock-tree, skew and IR runs have not.
+Every bench run named here passes on the current RTL (17 of 17 bench items in the sign-off run signoff-8). Every layout run
+named here has run on release 1.0's layout (make-2 and its sign-off run signoff-8): the floorplan check, placed timing, the
+clock-tree and skew scripts and the IR drop. A rebuild of release 1.0 on a second machine then missed hold at FF (run
+rebuild-1), which the third section takes up.
 
 First review
 ------------
@@ -159,3 +161,29 @@ These cases were found by reading the plan. Each held for the plan and was settl
      - Specified: a timed-out write keeps its address and data until the handshake returns to zero, and may take effect at most
        once, before any later access.
      - bench ``apb``
+
+Release review
+--------------
+
+This case came from a second build of release 1.0 and changed the scan stitching and the timing closure of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - Release 1.0 rebuilt from a clean checkout on a 2.45 GHz machine misses hold at FF by 0.26 ps on ``scan_in[0]`` to chain
+       0's first register (rebuild-1). The chain started 253 um from its pin on a leaf 60 ps later than the port reference,
+       the flow's two-corner session read the path 4.8 ps higher than sign-off, and the swap stage held it to 1 ps over the
+       bar. The two builds part from the global route on, by up to 4.0 ps of setup and 2.2 ps of hold in sign-off.
+     - Chains start and end next to their pins, on a first register clocked no later than the port reference. Sign-off must
+       keep 5 ps of setup at SS and 3 ps of hold at FF, which the swap stage measures in one-corner sessions as sign-off does
+       (specification, clocking and timing margins).
+     - ``make signoff`` from a clean checkout of release 1.1, with ``make check-margins`` on its sign-off report
+

@@ -510,6 +510,14 @@ The macros are placed from the data flow:
 - Stream, APB, clocks, resets and scan pins are on the north edge, each lane on the south edge under its engine. The table bus
   leaves on M6 at the same height on both edges, spread over the full edge, so each wire runs straight east over the walls, whose
   obstructions stop at M4.
+- The scan pins stand together in the north-west, west of the rate-buffer pair, and every chain starts and ends next to them.
+  A chain's input delay is referenced to the register nearest its clock's mean arrival, so the hold of its first link
+  depends on how late that first register is clocked against the mean. Placement sorts each clock's scan flops by their
+  angle about the pins into wedges of equal count, two for each chain, and the chain runs out through one wedge and back
+  through the other. After the tree, the chain starts at the register nearest its ``scan_in`` pin among those clocked no
+  later at FF than the mean. On release 1.0, whose chains were slices of one band order, chain 0 started 253 um from its pin
+  on a leaf 60 ps late, and a rebuild missed hold there by 0.26 ps (run rebuild-1). The APB chain starts and ends about
+  165 um from its pins, because the APB registers sit in the north-east corner.
 
 Power grid and IR drop
 ----------------------
@@ -676,3 +684,53 @@ The ECO stage times the routed database on its extracted parasitics and corrects
 
 SLVT is kept to 25% of cells at most, and hold-fix buffers stay under 10% of standard-cell area. Hold is repaired with the kit's
 HB delay cells, which the platform otherwise bars together with the other weak cells.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+A layout is rebuilt on whatever machine runs ``make``, and the same commit does not give the same layout everywhere. Two
+builds of release 1.0 from a clean checkout, make-2 on this machine and rebuild-1 on another, agreed up to the clock tree and
+parted from the global route on (records make-2 and rebuild-1). Their sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - make-2
+     - rebuild-1
+     - spread
+   * - setup at SS (also after the swap stage, in the flow)
+     - +10.4 ps
+     - +6.4 ps
+     - 4.0 ps
+   * - hold at SS
+     - +2.1 ps
+     - +2.0 ps
+     - 0.1 ps
+   * - hold at TT
+     - +6.9 ps
+     - +4.7 ps
+     - 2.2 ps
+   * - hold at FF
+     - +0.7 ps
+     - -0.26 ps
+     - 1.0 ps
+
+Each build ends where the flow's last repair left it, so a figure that the flow holds only to the sign-off bar can fall on
+either side of it on the next machine. We therefore keep a margin over the bar that covers the largest spread seen, rounded
+up: 5 ps of setup at SS (spread 4.0 ps) and 3 ps of hold at FF (largest hold spread 2.2 ps, at TT). Both hold on every
+register input and every port path, in both modes, as sign-off measures them. They are set in ``flow/margins.tcl``.
+
+The flow must measure the margins in sign-off's own terms. Its two-corner sessions pick a port's reference register nearest
+the mean arrival at both corners, while sign-off picks it at one corner alone, and on rebuild-1 the flow read the failing
+port path 4.8 ps higher than sign-off. Setup at SS read the same in both on both builds. So:
+
+- The ECO stage swaps and repairs to 1 ps over each margin, and puts a delay cell at each register input under the hold
+  margin with 4 ps to spare, because its re-route moves wires after it has timed them.
+- The swap stage swaps to 1 ps over each margin, and then times the swapped database in four sessions of one mode and one
+  corner each (func and shift, at SS and FF), with the mode's own SDC read after the parasitics, as sign-off reads it.
+  Every endpoint that those sessions find under a margin is given its shortfall, and 0.5 ps more, as a goal in the
+  two-corner session, which swaps again. The same four sessions then report what is left.
+- Our own check in ``make signoff`` holds sign-off's worst setup at SS and worst hold at FF in both modes to the margins.
+
+Two builds are a small sample, so the margins are a floor, and a third build that parts further would widen them.

@@ -22,7 +22,7 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/5_1_global_route.odb $(BACKEND_DIR)/route
 
 # The clock-pin slew is judged at TT in a session of its own, before the ECO (the drivers that it mends) and after it.
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(BACKEND_DIR)/eco.tcl $(BACKEND_DIR)/eco_procs.tcl \
-  $(BACKEND_DIR)/eco_clock.tcl $(CLOCK_TCL) $(REPORT_TCL)
+  $(BACKEND_DIR)/vt_swap.tcl $(BACKEND_DIR)/margins.tcl $(BACKEND_DIR)/eco_clock.tcl $(CLOCK_TCL) $(REPORT_TCL)
 	$(call stage,eco_clock)
 	$(call stage,eco,ECO_OUTPUT=$@.part)
 	cd $(PROJECT_ROOT) && FLOW_OUT=$(FLOW_OUT) ECO_DATABASE=$@.part ECO_CLOCK_REPORT=$(FLOW_OUT)/reports/eco_clock_after.txt \
@@ -31,11 +31,32 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(BACKEND_DIR)/eco.tcl $(BACK
 	mv $@.part $@
 
 # The ECO's re-route moves wires, and what it leaves under the timing targets is mended by threshold-voltage swaps
-# on the routed wires.
+# on the routed wires. Sessions of one mode and one corner, as sign-off times them, then list the endpoints under the
+# margins, a second round of swaps mends those, and the same sessions report what is left.
+MARGIN_RUNS = func_slow func_fast shift_slow shift_fast
+
+# The four sessions of round $(1) on database $(2) run side by side, two threads each.
+margin_checks = cd $(PROJECT_ROOT) && rm -f $(FLOW_OUT)/reports/margins_$(1)_*.txt && \
+  for run in $(MARGIN_RUNS); do \
+    FLOW_OUT=$(FLOW_OUT) DATABASE=$(2) SPEF=$(FLOW_OUT)/eco_swap_before.spef MODE=$${run%_*} CORNER=$${run\#*_} \
+    MARGIN_REPORT=$(FLOW_OUT)/reports/margins_$(1)_$$run.txt \
+      openroad -no_init -threads 2 -exit $(BACKEND_DIR)/margin_check.tcl > $(FLOW_OUT)/logs/margins_$(1)_$$run.log 2>&1 & \
+  done; wait; \
+  for run in $(MARGIN_RUNS); do \
+    log=$(FLOW_OUT)/logs/margins_$(1)_$$run.log; \
+    grep '^margin check' $$log && test -s $(FLOW_OUT)/reports/margins_$(1)_$$run.txt && \
+      ! grep -E 'STA-(0349|0351|0361|0363|0366|0471)\]' $$log || { tail -n 30 $$log; exit 1; }; \
+  done
+
 $(FLOW_OUT)/5_4_swap.odb: $(FLOW_OUT)/5_3_eco.odb $(BACKEND_DIR)/eco_swap.tcl $(BACKEND_DIR)/eco_swap_apply.tcl \
-  $(BACKEND_DIR)/vt_swap.tcl $(CLOCK_TCL) $(REPORT_TCL)
+  $(BACKEND_DIR)/vt_swap.tcl $(BACKEND_DIR)/margin_check.tcl $(BACKEND_DIR)/margins.tcl $(CLOCK_TCL) $(REPORT_TCL)
 	$(call stage,eco_swap)
-	$(call stage,eco_swap_apply)
+	$(call stage,eco_swap_apply,SWAP_OUTPUT=$(FLOW_OUT)/5_4_swap_first.odb)
+	$(call margin_checks,first,$(FLOW_OUT)/5_4_swap_first.odb)
+	$(call stage,eco_swap,SWAP_INPUT=$(FLOW_OUT)/5_4_swap_first.odb SWAP_ROUND=margin,eco_swap_margin)
+	$(call stage,eco_swap_apply,SWAP_INPUT=$(FLOW_OUT)/5_4_swap_first.odb SWAP_ROUND=margin SWAP_OUTPUT=$@.part,eco_swap_margin_apply)
+	$(call margin_checks,final,$@.part)
+	mv $@.part $@
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_swap.odb $(BACKEND_DIR)/finish.tcl $(BACKEND_DIR)/def_stubs.py \
   $(BACKEND_DIR)/layout_image.py $(REPORT_TCL)

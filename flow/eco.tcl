@@ -21,6 +21,8 @@ source [file join [file dirname [info script]] skew_plan.tcl]
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -56,88 +58,10 @@ foreach net [$block getNets] {
 set edited_nets {}
 
 # THRESHOLD-VOLTAGE SWAPS
-# Setup: every L or R cell on a path that misses at SS takes its SLVT twin. Hold: a cell on a path that misses at
-# FF takes the next slower flavour (SL to L, L to R) while every path through it keeps 10 ps of setup, and so does
-# the launching register of a scan link. Clock cells and delay cells are left alone.
-proc flavour_twin {master flavour} {
-  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
-}
-
-proc data_cells {path} {
-  set cells {}
-  foreach point [lrange [get_property $path points] 1 end] {
-    set iterm [sta::sta_to_db_pin [get_property $point pin]]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [regexp {^(ICG|HB|TAP|FILL)} [$master getName]]} continue
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-    lappend cells $inst
-  }
-  return $cells
-}
-
-set vt_setup 0
-for {set pass 0} {$pass < 4} {incr pass} {
-  update_arrivals
-  # Cells are collected from every path first, because a swap invalidates the timer's paths.
-  set cells {}
-  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
-    lappend cells {*}[data_cells $path]
-  }
-  set swapped 0
-  foreach inst [lsort -unique $cells] {
-    if {![regexp {_(L|R)$} [[$inst getMaster] getName]]} continue
-    set twin [flavour_twin [$inst getMaster] SL]
-    if {$twin eq "NULL"} continue
-    $inst swapMaster $twin
-    incr swapped
-  }
-  incr vt_setup $swapped
-  if {!$swapped} break
-}
-update_arrivals
-set vt_hold 0
-set slower {SL L L R}
-set work {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-  # A scan link has no cell between its registers, so the launching register is a candidate too.
-  set candidates [data_cells $path]
-  set start [get_property [lindex [get_property $path points] 0] pin]
-  set start [expr {[get_property $start is_port] ? "NULL" : [sta::sta_to_db_pin $start]}]
-  if {$start ne "NULL" && [[[$start getInst] getMaster] isSequential] && ![[[$start getInst] getMaster] isBlock]} {
-    lappend candidates [$start getInst]
-  }
-  lappend work [list [get_full_name [get_property $path endpoint]] $candidates]
-}
-foreach item $work {
-  lassign $item endpoint candidates
-  foreach inst $candidates {
-    if {[llength [get_pins -quiet $endpoint]] && [get_property [get_pins $endpoint] slack_min] >= 0.0} break
-    if {![regexp {_(SL|L)$} [[$inst getMaster] getName] -> flavour]} continue
-    set original [$inst getMaster]
-    set twin [flavour_twin $original [dict get $slower $flavour]]
-    if {$twin eq "NULL"} continue
-    $inst swapMaster $twin
-    update_arrivals
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        break
-      }
-    }
-    if {[get_property $output slack_max] < 10.0} {
-      $inst swapMaster $original
-      update_arrivals
-    } else {
-      incr vt_hold
-    }
-  }
-}
-update_arrivals
+# Setup: every L or R cell on a path under the setup margin at SS takes its SLVT twin. Hold: a cell on a path under the
+# hold margin at FF takes the next slower flavour while every path through it keeps 10 ps of setup (vt_swap.tcl).
+set vt_setup [swap_for_setup [expr {$setup_margin + 1.0}]]
+set vt_hold [swap_for_hold [expr {$hold_margin + 1.0}] 10.0]
 puts "eco: $vt_setup cells to SLVT for setup, $vt_hold cells to a slower flavour for hold"
 
 # ROUTE NEEDED
@@ -167,7 +91,7 @@ set cap_misses [sta::max_capacitance_violation_count]
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set route_needed [expr {$clock_drivers > 0 || $sram_off > 0 || $slew_misses > 0 || $cap_misses > 0 ||
-                        $setup_worst < 0.0 || $hold_worst < 0.0}]
+                        $setup_worst < $setup_margin || $hold_worst < $hold_margin}]
 puts [format "eco: %d clock drivers listed, %d SRAM branches off, %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps; %s" \
   $clock_drivers $sram_off $slew_misses $cap_misses $setup_worst $hold_worst \
   [expr {$route_needed ? "cells are added and the design is routed again" : "no routing change"}]]
@@ -268,10 +192,10 @@ foreach inst [$block getInsts] {
 # FF on run eco-2) is among them. Setup repair keeps every buffer: a removal left a pin without a segment for the
 # global router (GRT-0703, run eco-2).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin [expr {$setup_margin + 1.0}] -repair_tns 100 -skip_buffer_removal
 
 # HOLD
-# A delay cell goes at each register input that misses hold at FF by less than its 5 ps margin, at the pin alone,
+# A delay cell goes at each register input under the hold margin at FF with 4 ps to spare, at the pin alone,
 # so that no setup path that shares the driver is slowed (an HB4 on a shared dequantizer output cost 40.9 ps of
 # setup on run eco-2). HB1 first, then the next size while hold misses its margin and setup stays met. SRAM inputs are
 # mended the same way, with the cell at the pin.
@@ -279,7 +203,9 @@ repair_timing -setup -repair_tns 100 -skip_buffer_removal
 update_arrivals
 # Endpoints are collected by name first, because each insertion invalidates the timer's paths.
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max 5] {
+set hold_goal [expr {$hold_margin + 4.0}]
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $hold_goal] {
   lappend endpoints [get_full_name [get_property $path endpoint]]
 }
 set fixes 0
@@ -301,10 +227,10 @@ foreach pin_name $endpoints {
   update_arrivals
   set kept HB1xp67
   foreach size {HB2xp67 HB3xp67 HB4xp67} {
-    if {[get_property [get_pins $pin_name] slack_min] >= 5.0} break
+    if {[get_property [get_pins $pin_name] slack_min] >= $hold_goal} break
     $cell swapMaster [$db findMaster ${size}_ASAP7_75t_L]
     update_arrivals
-    if {[get_property [get_pins $pin_name] slack_max] < 0} {
+    if {[get_property [get_pins $pin_name] slack_max] < $setup_margin} {
       $cell swapMaster [$db findMaster ${kept}_ASAP7_75t_L]
       update_arrivals
       break

@@ -33,15 +33,25 @@ proc output_pin {inst} {
   error "[$inst getName] has no output"
 }
 
-# Every L or R cell on a path under the target slack at SS takes its SLVT twin, in up to four passes.
-proc swap_for_setup {target} {
+# Every L or R cell on a path under the target slack at SS takes its SLVT twin, in up to four passes. With goals, a
+# dictionary of endpoints and their slack goals, only the paths to those endpoints are taken.
+proc swap_for_setup {target {goals {}}} {
   set total 0
   for {set pass 0} {$pass < 4} {incr pass} {
     update_arrivals
     set cells {}
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
-                    -slack_max $target] {
-      lappend cells {*}[data_cells $path]
+    if {[dict size $goals]} {
+      dict for {endpoint goal} $goals {
+        foreach path [find_timing_paths -path_delay max -corner slow -to [get_pins $endpoint] -group_path_count 20 \
+                        -endpoint_path_count 20 -slack_max $goal] {
+          lappend cells {*}[data_cells $path]
+        }
+      }
+    } else {
+      foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $target] {
+        lappend cells {*}[data_cells $path]
+      }
     }
     set swapped 0
     foreach inst [lsort -unique $cells] {
@@ -62,7 +72,6 @@ proc swap_for_setup {target} {
 # through it keeps the setup reserve, and so does the launching register of a scan link, which has no cell between
 # its registers. A path from a port may slow its capturing register too, and its target carries the port offset below.
 proc swap_for_hold {target reserve} {
-  set slower {SL L L R}
   set leads [port_reference_leads]
   set work {}
   update_arrivals
@@ -94,6 +103,40 @@ proc swap_for_hold {target reserve} {
     }
     lappend work [list [get_full_name $end] $goal $candidates]
   }
+  return [swap_hold_work $work $target $reserve]
+}
+
+# Hold goals for named endpoints: dictionary of endpoint and slack goal in this session
+proc swap_for_hold_goals {goals target reserve} {
+  set work {}
+  update_arrivals
+  dict for {endpoint goal} $goals {
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $endpoint]] 0]
+    if {$path eq ""} {
+      error "hold goal: no path to $endpoint"
+    }
+    set candidates [data_cells $path]
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    if {![get_property $start is_port]} {
+      set start [sta::sta_to_db_pin $start]
+      if {[[[$start getInst] getMaster] isSequential] && ![[[$start getInst] getMaster] isBlock]} {
+        lappend candidates [$start getInst]
+      }
+    } else {
+      set capture [[sta::sta_to_db_pin [get_pins $endpoint]] getInst]
+      if {[[$capture getMaster] isSequential] && ![[$capture getMaster] isBlock]} {
+        lappend candidates $capture
+      }
+    }
+    lappend work [list $endpoint $goal $candidates]
+  }
+  return [swap_hold_work $work $target $reserve]
+}
+
+# Each work item {endpoint goal candidates}: candidates take the next slower flavour in turn until the endpoint meets
+# its goal, each swap kept only while setup keeps the reserve and no register input falls under the target
+proc swap_hold_work {work target reserve} {
+  set slower {SL L L R}
   set total 0
   foreach item $work {
     lassign $item endpoint goal candidates
@@ -116,6 +159,40 @@ proc swap_for_hold {target reserve} {
   }
   update_arrivals
   return $total
+}
+
+# Goals in this session for the endpoints that one-corner sessions (margin_check.tcl) list under a margin: the
+# present slack here plus the shortfall there, and 0.5 ps more. Output ports are listed and left to the port buffers.
+proc margin_goals {reports margin side} {
+  if {![llength $reports]} {
+    error "margin goals: no margin report"
+  }
+  set goals {}
+  foreach report $reports {
+    set file [open $report]
+    set lines [split [string trimright [read $file] \n] \n]
+    close $file
+    if {![regexp {^worst\t-?[0-9.]+$} [lindex $lines 0]]} {
+      error "margin report $report: no worst slack on its first line"
+    }
+    foreach line [lrange $lines 1 end] {
+      lassign [split $line \t] endpoint slack
+      if {$endpoint eq "" || ![string is double -strict $slack]} {
+        error "margin report $report: line not understood: $line"
+      }
+      set pins [get_pins -quiet $endpoint]
+      if {![llength $pins]} {
+        puts "margin goals: $endpoint is no cell pin, left as it is ($slack ps in $report)"
+        continue
+      }
+      set goal [expr {[get_property $pins slack_$side] + $margin - $slack + 0.5}]
+      if {![dict exists $goals $endpoint] || $goal > [dict get $goals $endpoint]} {
+        dict set goals $endpoint $goal
+      }
+    }
+  }
+  puts "margin goals: [dict size $goals] endpoints under the [expr {$side eq "max" ? "setup" : "hold"}] margin"
+  return $goals
 }
 
 # Port budgets are referenced to the register nearest the mean clock arrival. Sign-off picks it at FF alone, and this
