@@ -206,16 +206,62 @@ Views
 - Verilog netlist, without filler and tap cells.
 - SPEF for each corner. ASAP7 has one set of extraction rules, so every corner's SPEF holds the same extraction.
 - SDC for each mode. Its port delays refer to a port register's clock pin at the mean arrival, as above.
-- Liberty timing models for each mode at SS, TT and FF, each written in a session of its own corner.
+- Liberty timing models for each mode at SS, TT and FF, an early and a late library for each
+  (``fonyod_dsc_func_slow_early.lib``, ``fonyod_dsc_func_slow_late.lib`` and so on), written in a session of its own
+  corner.
 
-The models agree with the flat routed block within 5 ps when both are timed as the models are written, without port
-drivers and without OCV (``make -j2 view-check`` on make-2, 171 figures). The installed ``write_timing_model`` keeps
-neither, and it gives an output the late clock-to-output only. Against the whole SDC the models therefore read high, by up to
-60.3 ps on setup (``pix*_ready`` in ``func`` at SS) and up to 32.9 ps on hold (``scan_out`` in ``shift`` at SS). The parent
-must apply its own 5% OCV to the block's arcs and keep that much margin at the block's ports, or time the block flat for its
-sign-off. Flat and with the whole SDC, ``scan_in`` hold at FF is +0.7 ps in ``func`` and +0.4 ps in ``shift`` (view check's
-own flat session; sign-off reads +0.7 ps in both), which leaves the parent's scan drivers nothing beyond the SDC's minimum
-input delay of 0 ps.
+Timing models
+-------------
+
+The models are measured on the flat routed block timed with the whole SDC of their mode, so they carry the 5% OCV on
+cells and wires, the SRAM's 10% derating and the slew of the SDC's port drivers. ``write_timing_model`` gives the pins
+and arcs, and ``flow/views.tcl`` then replaces every value with the flat block's own figure for that pin, because the
+installed command sets derating and port loads aside and gives an output its late clock-to-output only. Both libraries
+hold the same setup and hold checks and clock-tree latencies. The late library gives each output its late
+clock-to-output delay and the early library its early one, so that hold at the parent's capture registers is checked
+against the earliest change at the pin. Every arc carries 0.05 ps of margin, so that no figure rounded to 0.01 ps reads
+optimistic.
+
+Every arc starts at a pin of the block. The delay that the SDC's driver (BUFx4_ASAP7_75t_R) adds into the lumped pin
+capacitance is left to the parent, which times its own driver, and the rest of what the flat block reads from the pin to
+its first load stays in the arc. This rest is the resistance of the port wire, which a lumped capacitance cannot show,
+and it is large on the long scan input wires: ``scan_in[0]`` at FF takes 23.8 ps from the pin to its first load, of which
+the driver into the lumped 16.5 fF takes 11.9 ps. The early library gives each input the capacitance of its net with the
+cells' low pin capacitance and the late library the high one, as the flat block loads its drivers. A clock-to-output
+table gives the flat figure when the parent loads the pin with the SDC's 10 fF, and it follows the output cell's own
+table, derated by 5%, at other loads.
+
+The parent must:
+
+- read the late library for max delays and the early one for min delays (``read_liberty -max`` and
+  ``read_liberty -min`` in OpenSTA),
+- keep its own derating off the block's arcs, which carry the block's OCV already, with a derating of 1.0 on the
+  ``fonyod_dsc`` cell for cell delays and cell checks, early and late,
+- time its own drivers, wires and clock arrival up to the block's pins, with its own derating.
+
+Nothing needs to be added for the inside of the block. Note that an input check is one value for each edge, measured
+with the slew of the SDC's driver, so a parent driver with a much slower edge at a port needs the block timed flat.
+
+``make -j2 view-check`` times the abstract and both libraries in a wrapper with the whole SDC, including the derating of
+1.0 on the block's cell, and compares every figure with the flat block. No model figure may show more slack than the
+flat block, nor a later shortest or an earlier longest clock latency, and none may read more than 1 ps worse. On make-2
+the check passes with the following pessimism, model against flat, over the ten port groups (setup and hold) and the
+four clock latencies of each mode and corner.
+
+====== ======= ================= ================
+mode   corner  least pessimism   most pessimism
+====== ======= ================= ================
+func   SS      0.05 ps           0.05 ps
+func   TT      0.05 ps           0.05 ps
+func   FF      0.05 ps           0.05 ps
+shift  SS      0.05 ps           0.06 ps
+shift  TT      0.04 ps           0.06 ps
+shift  FF      0.05 ps           0.05 ps
+====== ======= ================= ================
+
+Flat and with the whole SDC, ``scan_in`` hold at FF is +0.7 ps in ``func`` and +0.4 ps in ``shift`` (view check's own
+flat session; sign-off reads +0.7 ps in both), which leaves the parent's scan drivers nothing beyond the SDC's minimum
+input delay of 0 ps. The models read both 0.05 ps lower, at +0.63 and +0.32 ps.
 
 Estimates and open items
 ------------------------
@@ -227,6 +273,11 @@ These figures therefore rest on a typical SRAM model and are estimates:
 - the workload power and the IR drop (signoff-8)
 
 Port timing, the insertion delays and the table bus do not pass through an SRAM.
+
+In ``shift`` the models carry no check on ``scan_in[1]`` to ``scan_in[4]``. With ``test_mode`` at 1 on the clock gates'
+test enable, OpenSTA passes no clock edge through the gate, so the registers behind a gate are untimed in the sessions that
+write the models, and those chains start on such registers. The ``func`` models carry the same scan-input checks, with the
+same clock arrivals, and sign-off times both modes with its own model of the gate.
 
 On make-2, slack is met in both modes at every corner (signoff-8: worst setup +10.4 ps at SS, worst hold +2.1 ps at SS,
 +6.9 ps at TT and +0.7 ps at FF), and the clock, area and Vt targets of the block's own scripts hold. The database must be

@@ -76,7 +76,8 @@ VIEW_MODES   = func shift
 VIEW_CORNERS = slow typical fast
 DESIGN_VIEWS = $(addprefix $(VIEWS)/fonyod_dsc,.v .lef $(VIEW_CORNERS:%=_%.spef))
 SDC_VIEWS    = $(VIEW_MODES:%=$(VIEWS)/fonyod_dsc_%.sdc)
-MODEL_VIEWS  = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/fonyod_dsc_$(mode)_%.lib))
+MODEL_VIEWS  = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/fonyod_dsc_$(mode)_$(corner)_early.lib \
+               $(VIEWS)/fonyod_dsc_$(mode)_$(corner)_late.lib))
 
 # Each view is written in an OpenROAD session of its own, with MODE ($(1)) and CORNER ($(2)) in its environment.
 # Its files ($(3)) are removed first and checked after, because write_spef writes nothing, without an error, when
@@ -101,8 +102,9 @@ $(DESIGN_VIEWS) &: $(FLOW_OUT)/6_final.odb $(BACKEND_DIR)/views.tcl
 $(SDC_VIEWS): $(VIEWS)/fonyod_dsc_%.sdc: $(DESIGN_VIEWS) $(BACKEND_DIR)/views.tcl $(CONSTRAINTS)
 	$(call view,$*,,$@)
 
-$(MODEL_VIEWS): $(VIEWS)/fonyod_dsc_%.lib: $(SDC_VIEWS) $(DESIGN_VIEWS) $(BACKEND_DIR)/views.tcl
-	$(call view,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
+# One session writes the early and the late model of a mode and corner.
+$(VIEWS)/fonyod_dsc_%_early.lib $(VIEWS)/fonyod_dsc_%_late.lib: $(SDC_VIEWS) $(DESIGN_VIEWS) $(BACKEND_DIR)/views.tcl
+	$(call view,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(VIEWS)/fonyod_dsc_$*_early.lib $(VIEWS)/fonyod_dsc_$*_late.lib)
 
 views: $(VIEWS)/fonyod_dsc.gds $(DESIGN_VIEWS) $(SDC_VIEWS) $(MODEL_VIEWS)
 

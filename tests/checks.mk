@@ -17,9 +17,10 @@ scan-shift: $(SCAN_SHIFT_DB)
 	cd $(PROJECT_ROOT) && tests/scan_shift/run.sh --db $(SCAN_SHIFT_DB) $(addprefix --case ,$(SCAN_SHIFT_CASE))
 
 # VIEW CHECK
-# The block as a cell, from its abstract and timing model in a wrapper, against the flat routed block, for each
-# mode and corner. The flat sessions are kept between runs, and VIEW_CHECK_CASE is sourced in each model session
-# before the model is read, for example tests/cases/view_check_slow_as_fast.tcl. Two flat sessions run at once
+# The block as a cell, from its abstract and its early and late timing models in a wrapper, against the flat routed
+# block, for each mode and corner, both timed with the whole SDC. The flat sessions are kept between runs, and
+# VIEW_CHECK_CASE is sourced in each model session before the models are read, for example
+# tests/cases/view_check_late_only.tcl or tests/cases/view_check_slow_as_fast.tcl. Two flat sessions run at once
 # under make -j2, so each takes two threads. A warning in any session fails the check, since a constraint that
 # matched nothing would change the figures without an error.
 VIEW_CHECK         = $(BUILD_DIR)/view_check

@@ -6,12 +6,11 @@ lassign $argv modes corners report
 set inputs [lrange $argv 3 end]
 source [file join [file dirname [info script]] groups.tcl]
 
-# TOLERANCE
-# Both sides are timed without port drivers and derating, as the model is written, and then the model gives
-# the flat input and clock figures exactly. Its clock-to-output tables are indexed by the external load alone,
-# which moved setup at the outputs by up to 2.3 ps on run eco-3. The slow model in place of the fast one moved
-# the figures there by 8.5 to 244 ps, so 5 ps keeps twice the modelling error and still catches it.
-set tolerance 5.0
+# BOUNDS
+# Both sides are timed with the whole SDC. A model figure must never show more slack than the flat block, and a
+# shortest clock latency must not be longer nor a longest one shorter. The models are written from the flat
+# figures of every pin with 0.05 ps of margin, so anything beyond 1 ps of pessimism is an error of the model too.
+set limit 1.0
 
 # FIGURES
 set values {}
@@ -31,7 +30,7 @@ foreach input $inputs {
   while {[gets $file line] >= 0} {
     set fields [split $line ,]
     lassign $fields mode corner source group figure value
-    if {[llength $fields] != 6 || $source ni {flat flat_sdc model reference} ||
+    if {[llength $fields] != 6 || $source ni {flat model reference} ||
         !($value eq "none" || [string is double -strict $value])} {
       puts "view_check: line not understood in $input: $line"
       puts "VIEW CHECK FAIL"
@@ -45,71 +44,75 @@ foreach input $inputs {
 }
 
 # COMPARISON
-# Each row is a figure of the flat block against one of the model, and whether it is held to the tolerance.
-# Hold at an output is held against the flat figure at the late arrival, and the true figure is listed beside
-# it for the record.
+# The pessimism of a figure is how much worse the model reads it than the flat block, so a negative figure is
+# optimistic. Slack and the shortest latency are worse when lower, the longest latency when higher.
 set rows {}
 set failed 0
+set worst {}
 foreach mode $modes {
   foreach corner $corners {
     set keys {}
     foreach {group direction patterns} $port_groups {
-      lappend keys [list $group setup setup check]
-      if {$direction eq "input"} {
-        lappend keys [list $group hold hold check]
-      } else {
-        lappend keys [list $group hold_late hold check] [list $group hold hold record]
-      }
+      lappend keys [list $group setup 1] [list $group hold 1]
     }
     foreach clock $block_clocks {
-      lappend keys [list $clock latency_min latency_min check] [list $clock latency_max latency_max check]
+      lappend keys [list $clock latency_min 1] [list $clock latency_max -1]
     }
     foreach key $keys {
-      lassign $key group figure model_figure use
-      set flat_entry {}
-      set model_entry {}
+      lassign $key group figure sense
+      set entry {}
       if {[dict exists $values [list $mode $corner $group $figure]]} {
-        set flat_entry [dict get $values [list $mode $corner $group $figure]]
+        set entry [dict get $values [list $mode $corner $group $figure]]
       }
-      if {[dict exists $values [list $mode $corner $group $model_figure]]} {
-        set model_entry [dict get $values [list $mode $corner $group $model_figure]]
-      }
-      set flat [expr {[dict exists $flat_entry flat] ? [dict get $flat_entry flat] : "missing"}]
-      set model [expr {[dict exists $model_entry model] ? [dict get $model_entry model] : "missing"}]
-      set whole [expr {[dict exists $flat_entry flat_sdc] ? [dict get $flat_entry flat_sdc] : ""}]
-      set difference ""
-      if {[string is double -strict $flat] && [string is double -strict $model]} {
-        set difference [format %.2f [expr {$model - $flat}]]
-      }
+      set flat [expr {[dict exists $entry flat] ? [dict get $entry flat] : "missing"}]
+      set model [expr {[dict exists $entry model] ? [dict get $entry model] : "missing"}]
+      set pessimism ""
       if {$flat eq "none" && $model eq "none"} {
         set result pass
-      } elseif {$difference eq ""} {
+      } elseif {![string is double -strict $flat] || ![string is double -strict $model]} {
         set result FAIL
-      } elseif {$use eq "record"} {
-        set result record
       } else {
-        set result [expr {abs($difference) <= $tolerance ? "pass" : "FAIL"}]
+        set pessimism [format %.2f [expr {$sense * ($flat - $model)}]]
+        if {$pessimism < 0} {
+          set result "FAIL optimistic"
+        } elseif {$pessimism > $limit} {
+          set result "FAIL pessimistic"
+        } else {
+          set result pass
+        }
+        foreach side {min max} {
+          if {![dict exists $worst $mode $corner $side] ||
+              ($side eq "min" ? $pessimism < [dict get $worst $mode $corner $side] :
+                                $pessimism > [dict get $worst $mode $corner $side])} {
+            dict set worst $mode $corner $side $pessimism
+          }
+        }
       }
-      if {$result eq "FAIL"} {
+      if {$result ne "pass"} {
         incr failed
       }
-      lappend rows [list $mode $corner $group $figure $flat $model $difference $whole $result]
+      lappend rows [list $mode $corner $group $figure $flat $model $pessimism $result]
     }
   }
 }
 
 # REPORT
 set csv [open $report.csv w]
-puts $csv "mode,corner,group,figure,flat_ps,model_ps,model_minus_flat_ps,flat_whole_sdc_ps,result"
+puts $csv "mode,corner,group,figure,flat_ps,model_ps,pessimism_ps,result"
 set text [open $report.txt w]
-puts $text [format "%-6s %-8s %-13s %-12s %9s %9s %8s %9s  %s" mode corner group figure flat model diff "whole SDC" result]
+puts $text [format "%-6s %-8s %-13s %-12s %9s %9s %10s  %s" mode corner group figure flat model pessimism result]
 foreach row $rows {
   puts $csv [join $row ,]
-  puts $text [format "%-6s %-8s %-13s %-12s %9s %9s %8s %9s  %s" {*}$row]
+  puts $text [format "%-6s %-8s %-13s %-12s %9s %9s %10s  %s" {*}$row]
+}
+puts $text "\nLeast and most pessimism (ps) per mode and corner"
+dict for {mode by_corner} $worst {
+  dict for {corner sides} $by_corner {
+    puts $text [format "%-6s %-8s %8s %8s" $mode $corner [dict get $sides min] [dict get $sides max]]
+  }
 }
 set verdict [expr {$failed ? "VIEW CHECK FAIL" : "VIEW CHECK PASS"}]
-set checked [llength [lsearch -all -not -index 8 $rows record]]
-set summary "$failed of $checked figures differ by more than $tolerance ps or are missing"
+set summary "$failed of [llength $rows] figures optimistic, more than $limit ps pessimistic or missing"
 puts $text "\n$summary\n$verdict"
 close $csv
 close $text

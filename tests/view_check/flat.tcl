@@ -32,21 +32,18 @@ if {$missing + $partial > 400} {
   error "parasitics: $missing drivers unannotated and $partial partially"
 }
 
-# MODEL CONDITIONS
-# The timing models are written without the port drivers and without derating, and the flat block is timed
-# alike first. The SDC's drivers and derating follow for the record, as the figures that the model leaves out.
-proc set_driving_cell {args} {}
+# WHOLE SDC
+# The block is timed with the mode's SDC as it stands, port drivers and OCV derating included.
 read_sdc $views/${design}_$mode.sdc
-unset_timing_derate
 set file [open $out/flat_${mode}_$corner.csv w]
 puts $file "mode,corner,source,group,figure,value"
 write_figures $file $mode $corner flat [group_slacks]
-write_figures $file $mode $corner flat [late_output_holds]
 write_figures $file $mode $corner flat [clock_latencies]
 
 # REFERENCE PINS
-# Port delays count from the clock arrival at a register of the block. The wrapper adds that arrival to
-# its port delays, so it is written for every reference pin of the SDC.
+# Port delays count from the clock arrival at a register of the block, the late one for a -max delay and the
+# early one for a -min delay. The wrapper adds that arrival to its port delays, so it is written for every
+# reference pin of the SDC.
 set sdc [open $views/${design}_$mode.sdc]
 set pins [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} [read $sdc]]]
 close $sdc
@@ -57,19 +54,4 @@ foreach option $pins {
     puts $file [format "%s,%s,reference,%s,%s,%.4f" $mode $corner $name $delay [get_property $pin arrival_${delay}_rise]]
   }
 }
-
-# WHOLE SDC
-set sdc [open $views/${design}_$mode.sdc]
-foreach line [split [read $sdc] \n] {
-  switch -glob -- $line {
-    "set_driving_cell *" {
-      eval sta::$line
-    }
-    "set_timing_derate *" {
-      eval $line
-    }
-  }
-}
-close $sdc
-write_figures $file $mode $corner flat_sdc [group_slacks]
 close $file

@@ -42,34 +42,6 @@ proc group_slacks {} {
   return $figures
 }
 
-# Worst hold slack of each output group with the late arrival at the port in place of the early one, the
-# figure that a model with a single clock-to-output delay gives
-proc late_output_holds {} {
-  global port_groups
-  set top [sta::top_instance]
-  set figures {}
-  foreach {group direction patterns} $port_groups {
-    if {$direction ne "output"} continue
-    set worst none
-    foreach port [get_ports $patterns] {
-      set pin [$top find_pin [get_name $port]]
-      foreach edge {rise fall} {
-        set slack [get_property $pin slack_min_$edge]
-        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-        set late [expr {$slack + [get_property $pin arrival_max_$edge] - [get_property $pin arrival_min_$edge]}]
-        if {$worst eq "none" || $late < $worst} {
-          set worst $late
-        }
-      }
-    }
-    if {$worst ne "none"} {
-      set worst [format %.2f $worst]
-    }
-    lappend figures $group hold_late $worst
-  }
-  return $figures
-}
-
 # Shortest and longest latency of each clock's rising edge, in ps, from report_clock_latency
 proc clock_latencies {args} {
   global block_clocks

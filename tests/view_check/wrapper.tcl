@@ -5,12 +5,15 @@ set corner $::env(CORNER)
 set out $::env(VIEW_CHECK_OUT)
 set flat $::env(VIEW_CHECK_FLAT)
 set design fonyod_dsc
+# A case may replace the model, whose name gives the early and the late library.
 set model $views/${design}_${mode}_$corner.lib
 source [file join [file dirname [info script]] groups.tcl]
 if {[info exists ::env(VIEW_CHECK_CASE)] && $::env(VIEW_CHECK_CASE) ne ""} {
   source $::env(VIEW_CHECK_CASE)
 }
-puts "view_check: $mode $corner model [file tail $model]"
+set early [string map {.lib _early.lib} $model]
+set late [string map {.lib _late.lib} $model]
+puts "view_check: $mode $corner models [file tail $early] [file tail $late]"
 
 # WRAPPER NETLIST
 # Ports of the block from the header of its netlist, each tied to a wrapper port of the same name.
@@ -134,8 +137,14 @@ dict for {layer count} $pin_layers {
 puts $summary "obstructions over the outline on [lsort -unique $covered]"
 close $summary
 
-# MODEL
-read_liberty $model
+# MODELS
+# The late model gives the max delays and the early one the min delays. The port drivers of the SDC come from
+# the corner's buffer library, whose cells have no LEF here, which OpenROAD reports once for the library.
+read_liberty -max $late
+read_liberty -min $early
+set tag [dict get {slow SS typical TT fast FF} $corner]
+suppress_message ORD 2056
+read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 read_verilog $wrapper
 link_design ${design}_wrapper
 set model_pins [lmap pin [get_lib_pins */$design/*] {get_name $pin}]
@@ -157,9 +166,9 @@ while {[gets $file line] >= 0} {
 close $file
 
 # PORT CONSTRAINTS
-# The mode's SDC, taken line by line. A port delay measured from a register inside the block becomes one
-# measured from the clock port, by the clock arrival at that register in the flat session. Port drivers and
-# derating are left out, as in the session that wrote the model.
+# The mode's SDC, taken line by line, as the parent would apply it. A port delay measured from a register inside
+# the block becomes one measured from the clock port, by the clock arrival at that register in the flat session.
+# Derating of the SRAM refers to the inside of the block and is left out.
 set file [open $views/${design}_$mode.sdc]
 set text [string map [list "\\\n" " "] [read $file]]
 close $file
@@ -169,12 +178,17 @@ foreach line [split $text \n] {
   regexp {^(\S+)} $line -> command
   set inside [regexp {get_(pins|cells|nets)} $line]
   switch -- $command {
-    current_design -
-    set_driving_cell -
+    current_design {
+      continue
+    }
     set_timing_derate {
+      if {![regexp {get_lib_cells} $line]} {
+        eval $line
+      }
       continue
     }
     create_clock -
+    set_driving_cell -
     set_clock_uncertainty -
     set_propagated_clock -
     set_load -
@@ -220,6 +234,12 @@ foreach line [split $text \n] {
       error "SDC line not understood: $line"
     }
   }
+}
+
+# The models carry the block's own OCV, so the parent's derating must not reach their arcs.
+foreach side {early late} {
+  set_timing_derate -cell_delay -$side 1.0 [get_lib_cells */$design]
+  set_timing_derate -cell_check -$side 1.0 [get_lib_cells */$design]
 }
 
 # FIGURES

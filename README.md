@@ -108,9 +108,11 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 - Hold at FF passes by 0.7 ps in sign-off (signoff-8), on the port path from `scan_in[0]` to chain 0's first register, which
   the flow's two-corner session reads as +4.0 ps. A port path's hold depends on which register sign-off takes as the port's
   reference, so a small change elsewhere in the tree can move it.
-- The Liberty models carry no OCV and no port driver (write_timing_model drops both), and give an output the late
-  clock-to-output only. Against the whole SDC they read up to 60.3 ps high on setup and 32.9 ps high on hold (view check on
-  make-2). The integration notes give the parent's margins.
+- The Liberty models are written from the flat block timed with the whole SDC, as an early and a late library per mode
+  and corner, and the view check on make-2 finds no figure optimistic and none more than 0.06 ps pessimistic. They hold
+  for the SDC's own conditions only: an input check is one value measured with the slew of its BUFx4 port driver, and a
+  clock-to-output table equals the flat figure at its 10 fF load. The parent must read the late library for max and the
+  early one for min delays and keep its own derating off the block, as the integration notes describe.
 - The whole chain misses the six hours it aims at on the 2.0 GHz machine of make-1 and make-2: it took 6 h 51 min, of which
   156 minutes in the route stage, 106 in the ECO and 67.5 in the sign-off run. The ECO routes only the nets whose pins
   changed (226 in eco-5), but the router still visits the whole die in its first two passes, so its detailed route took 79
