@@ -733,4 +733,8 @@ port path 4.8 ps higher than sign-off. Setup at SS read the same in both on both
   two-corner session, which swaps again. The same four sessions then report what is left.
 - Our own check in ``make signoff`` holds sign-off's worst setup at SS and worst hold at FF in both modes to the margins.
 
+Note that in the ``shift`` sessions OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the
+registers behind the gates are untimed there. The ``func`` sessions time the same scan links on the same clock arrivals,
+and sign-off times both modes with its own model of the gate.
+
 Two builds are a small sample, so the margins are a floor, and a third build that parts further would widen them.

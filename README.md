@@ -26,7 +26,7 @@ its own reorder SRAMs. Reconstruction fills the channels between the line-buffer
 logic sits along the south edge, mostly in the corners under the walls. The finish stage's own picture of the GDS of make-2 is
 `runs/layout_final_gds.png`.
 
-## Status and release 1.0
+## Status
 
 Release 1.0 (commit fd0c4b5) was signed off on one build only: `make signoff` rebuilt the layout from a clean checkout and
 the whole `signoff` run on it printed `SIGNOFF PASS fonyod_dsc: 28 passed` (runs make-2 and signoff-8, with the check lines
@@ -38,11 +38,34 @@ in both modes on the port path from `scan_in[0]` to chain 0's first register (ru
 [runs/runs.rst](runs/runs.rst)). Every other check and our own scripts passed there. The block is therefore not signed off
 for any rebuild, and the miss stands in [signoff/pending](signoff/pending) until a rebuild of the next release passes.
 
-The release contains the RTL, the flow and constraints that rebuild the GDS from synthesis, the sign-off configuration, our own
-checks, the hand-off views that `make views` writes (GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, Liberty models
-per mode at SS, TT and FF), the [integration notes](doc/integration.rst) and the [skew plan](doc/skew_plan.rst).
+Release 1.1 is meant to sign off on any rebuild. Its changes, each with its reason in the specification and the runs:
 
-The layout was made by the flow of commit a081dc4 in a clone that started clean at commit 1800ca9 and was brought forward
+- Scan chains start and end next to their pins, and each starts on a register clocked no later at FF than its clock's
+  mean, which sign-off takes as the port reference (rebuild-1's chain 0 started 253 um away on a leaf 60 ps late).
+- Sign-off must keep 5 ps of setup at SS and 3 ps of hold at FF on every register input and port path, the spread seen
+  between the two builds rounded up. The ECO and swap stages repair to those margins, and the swap stage measures them in
+  one-corner sessions as sign-off does (swap-6 read make-2's failing path at sign-off's +0.73 ps, where the flow's
+  two-corner session had read +4.0 ps). `make check-margins` holds sign-off's own figures to them.
+- The global route takes the layer adjustments of grl-1 (0.65, 0.50 and 0.15), which cut the detailed route and left
+  10 ps more setup after it.
+- Every stage writes its database under a temporary name and renames it last, so a stopped stage leaves nothing that
+  make takes as done.
+- The timing models take every value from the flat block timed with the whole SDC (views-2).
+- The global route repeats exactly on this machine at either thread count and with the maths library's vector paths off,
+  but detailed placement's mirroring once gave two results from one database (det-1). A build can therefore part from
+  another at detailed placement, on any machine, and the margins are meant to cover that rather than a repeat.
+
+The clean build of release 1.1 (make-3) started from commit 89b34b3, whose files up to detailed routing are those of the
+later commits. It has reached detailed routing on the machine of make-2, and the ECO, swap, finish and sign-off stages run
+at the commit that carries their scripts. Until it ends in SIGNOFF PASS with `make check-margins` passing, the targets
+below are release 1.0's (make-2 and signoff-8).
+
+The release contains the RTL, the flow and constraints that rebuild the GDS from synthesis, the sign-off configuration, our own
+checks, the hand-off views that `make views` writes (GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, early and
+late Liberty models per mode at SS, TT and FF), the [integration notes](doc/integration.rst) and the
+[skew plan](doc/skew_plan.rst).
+
+Release 1.0's layout was made by the flow of commit a081dc4 in a clone that started clean at commit 1800ca9 and was brought forward
 twice while make ran; the files that the stages up to detailed routing read are equal in content at both commits, and the
 later stages ran at the commits that carry their present scripts (records make-1, eco-5, swap-5 and make-2 in
 [runs/runs.rst](runs/runs.rst)). The chain ran for 6 h 51 min on a 15-core machine at 2.0 GHz, not counting a stop during
@@ -55,7 +78,7 @@ swap stage that applies its swaps to the database as routed replace the full-rou
 in the swap stage to a target that carries the difference between the flow's two-corner session and sign-off's one-corner
 sessions, while two clock gates of engine 0's block buffer take RVT to bring the core_clk skew under 80 ps.
 
-The pending list ([signoff/pending](signoff/pending)) holds the rebuild's hold miss at FF, in both modes.
+The pending list ([signoff/pending](signoff/pending)) holds rebuild-1's hold miss at FF, in both modes.
 
 ## Targets and results
 
@@ -82,7 +105,8 @@ Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/run
 | utilization at the outline | 53% at the floorplan | 52.58% after the scan swap, 55.02% routed; outline frozen at 274.914 x 206.820 um | place-4, make-2 |
 | scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | `make scan-shift` on make-2 |
 | no unknown control output after reset | none | none (2,118 core_clk cycles) | `make xcheck` at commit a081dc4 |
-| hand-off views against the flat block | within 5 ps | passes (0 of 171 figures off) | `make -j2 view-check` on make-2 |
+| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +10.4 ps; hold +0.7 ps at FF, short of the margin | `make check-margins` on signoff-8 |
+| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | passes: none optimistic, at most 0.06 ps pessimistic (168 figures) | `make -j2 view-check` on make-2 (views-2) |
 | static IR drop per rail | 3% or less | VDD 2.46% (17.2 mV), VSS 2.20% (15.4 mV), fed at the 50 um bump pitch; near the rate-buffer pair 1.72% and 1.86% | signoff-8, `scripts/ir_region.py` |
 | power on the workload | none set | 105.51 mW | signoff-8 |
 
@@ -105,25 +129,30 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 - The pointer loop misses by up to 4.6 ps after detailed routing of the rebuilt layout (route-3 and make-1) and meets once the
   ECO's threshold-voltage swaps are in: +16.5 ps at SS in sign-off (signoff-8, `valid_bits` to `aligned`). The refill select
   stays decoded inside the loop cycle and no RTL change was made.
-- Hold at FF passes by 0.7 ps in sign-off (signoff-8), on the port path from `scan_in[0]` to chain 0's first register, which
-  the flow's two-corner session reads as +4.0 ps. A port path's hold depends on which register sign-off takes as the port's
-  reference, so a small change elsewhere in the tree can move it.
+- Release 1.0 passes hold at FF by 0.7 ps in sign-off (signoff-8) and misses it by 0.26 ps on a rebuild (rebuild-1), on the
+  port path from `scan_in[0]` to chain 0's first register. Release 1.1's changes aim at this path and at the margins, but
+  no build of release 1.1 has reached sign-off yet.
+- The margins (5 ps setup, 3 ps hold) rest on two builds of one commit. A third build that parts further would need them
+  wider. The swap stage can mend a shortfall only by flavour swaps on routed wires, so an endpoint whose cells are RVT
+  already stays short (swap-6, on make-2's `scan_in[0]` path).
+- In `shift`, the flow's one-corner sessions and the timing models leave the registers behind clock gates untimed,
+  because OpenSTA passes no clock edge through a gate whose test enable is held at 1. The `func` sessions time the same
+  scan links, and sign-off times both modes with its own model of the gate.
 - The Liberty models are written from the flat block timed with the whole SDC, as an early and a late library per mode
   and corner, and the view check on make-2 finds no figure optimistic and none more than 0.06 ps pessimistic. They hold
   for the SDC's own conditions only: an input check is one value measured with the slew of its BUFx4 port driver, and a
   clock-to-output table equals the flat figure at its 10 fF load. The parent must read the late library for max and the
-  early one for min delays and keep its own derating off the block, as the integration notes describe.
+  early one for min delays and keep its own derating off the block, as the integration notes describe. One version of
+  the script stopped once on an apb_clk arc it did not understand and did not do so in ten later sessions; the cause was
+  not found (views-2).
 - The whole chain misses the six hours it aims at on the 2.0 GHz machine of make-1 and make-2: it took 6 h 51 min, of which
   156 minutes in the route stage, 106 in the ECO and 67.5 in the sign-off run. The ECO routes only the nets whose pins
   changed (226 in eco-5), but the router still visits the whole die in its first two passes, so its detailed route took 79
   minutes, about half of the route stage's 143. The causes that the ECO mends (the two rate-buffer SRAM branches late after
   routing, slew misses and register inputs short of hold) are not yet fixed in the stages that make them, and the route
-  stage's crowded M2 (most of the first pass's 28,644 markers) is treated only in the experiment grl-1: layer adjustments
-  of 0.65, 0.50 and 0.15 took the detailed route from 143 to 129 minutes and setup after it from -24.1 to -14.1 ps, but are
-  not in the flow, since adopting them rebuilds the signed-off layout.
-- The clock-tree, route and ECO stages write their database before their last reports, so one stopped in its last minutes
-  leaves a database that make takes as done. The finish stage writes its database under a temporary name and renames it
-  at its end; the other stages were left as they are, since a change to them rebuilds the layout.
+  stage's crowded M2 was eased for release 1.1 by grl-1's layer adjustments (0.65, 0.50 and 0.15), which took the detailed
+  route from 143 to 129 minutes on make-1's tree. The swap stage of release 1.1 adds two rounds of one-corner sessions
+  (21 minutes in swap-6, on a loaded machine).
 - CI takes 28.9 minutes (ci-3), against the 20 it aims at. Early sign-off reads the stitched database while detailed
   placement runs beside it, and the floorplan check and its bad inputs follow side by side, so the wait is the flow through
   scan stitching and about five minutes more. In ci-3 synthesis took 4.4 minutes, the power grid 3.4, global placement 10.6
@@ -167,8 +196,10 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 | `make bench`, `make mutants`, `make coverage` | the function checks of `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
 | `make cts route eco finish` | clock trees with offset groups and scan order, global and detailed routing, the ECO round and threshold-voltage swaps, fill and GDS |
-| `make views` | hand-off views from the final database: netlist, abstract LEF, SPEF, SDC per mode, Liberty per mode at SS, TT and FF, GDS |
-| `make -j2 view-check` | the abstract and each timing model in a wrapper against the flat routed block, per mode and corner, into `build/view_check/` |
+| `make views` | hand-off views from the final database: netlist, abstract LEF, SPEF, SDC per mode, early and late Liberty per mode at SS, TT and FF, GDS |
+| `make picture` | the layout picture of the final database, each cell in the colour of its unit, into `build/flow/figures/` |
+| `make -j2 view-check` | the abstract and both timing models in a wrapper against the flat routed block, both with the whole SDC, per mode and corner, into `build/view_check/` |
+| `make check-margins` | sign-off's worst setup at SS and hold at FF against the timing margins, from `build/signoff_full/report.json` |
 | `make xcheck`, `make scan-shift` | the four-state reset check in Icarus, and the scan shift simulation of the placed netlist |
 | `make signoff` | everything to GDS, then the whole `signoff` run beside the views and our own checks (6 h 51 min on the machine of make-2, stage times in runs/runs.rst; outside CI) |
 
