@@ -502,8 +502,9 @@ The macros are placed from the data flow:
 - Line-buffer walls stand flush with the west and east core edges, LB0A over LB0B on the west with pins east, LB1A over LB1B on
   the east with pins west. The two macros of a wall are mirrored about their junction at mid-height, so both read-data pin groups
   meet there, where the predictor sits.
-- RB0 (R0, pins west) and RB1 (MY, pins east) stand back to back on the centre line, flush with the north edge. The FIFO and the
-  splitter sit south of them, and each engine's decoders sit on the pin face of its rate buffer.
+- RB0 (R0, pins west) and RB1 (MY, pins east) stand back to back on the centre line, flush with the north edge. Each engine's
+  decoders sit on the pin face of its rate buffer. The plan put the FIFO and the splitter south of the pair, but the placer
+  puts them along the north edge on both sides of it, next to the stream pins (the layout picture of make-2).
 - The reorder SRAMs stand on the south edge of each half, their pin faces towards the wall, with a 26 um channel between the wall
   and the first macro and 16 um between the two.
 - Rows stop 2 um short of every macro, and a 12 um channel in front of every pin face is held at half density for the pin escapes.
