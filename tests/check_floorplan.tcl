@@ -327,8 +327,34 @@ proc first_stage {inst domain} {
 
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk link_clk fm_clk apb_clk}
 set scan_flops 0
+set flops_of {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    dict lappend flops_of [clock_port [$inst findITerm CLK]] $inst
+  }
+}
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A chain must start and end near its pins: within 60 um, or within 1.25 times the distance from the pin to the
+# nearest scan flop of the chain's clock where none is closer (the APB registers stand far from the scan pins).
+proc end_near {inst pin domain} {
+  set here [centre $pin]
+  set nearest ""
+  foreach flop [dict get $::flops_of $domain] {
+    set span [distance $here [centre $flop]]
+    if {$nearest eq "" || $span < $nearest} { set nearest $span }
+  }
+  set span [distance $here [centre $inst]]
+  return [list [expr {$span <= max(60.0, 1.25 * $nearest)}] $span]
 }
 set stitched 0
 set problems {}
@@ -337,6 +363,7 @@ for {set index 0} {$index < 8} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
   set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
   set clocks {}
+  set first ""
   set last ""
   set length 0
   while {$net ne "NULL"} {
@@ -345,6 +372,7 @@ for {set index 0} {$index < 8} {incr index} {
       if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
     }
     if {$next eq "" || $length > 100000} break
+    if {$first eq ""} { set first $next }
     lappend clocks [clock_port [$next findITerm CLK]]
     set last $next
     incr length
@@ -376,11 +404,19 @@ for {set index 0} {$index < 8} {incr index} {
     }
   }
   set sync_end [expr {$last ne "" && [first_stage $last $want]}]
-  incr stitched $length
-  if {$length == 0 || $clocks ne [list $want] || !$end_ok || $sync_end} {
-    lappend problems "chain $index: $length flops on {$clocks}, end gated [expr {$end_ok ? "yes" : "no"}], ends on first stage [expr {$sync_end ? "yes" : "no"}]"
+  set ends_ok 0
+  set spans "no ends"
+  if {$first ne "" && $last ne "" && $out ne "NULL" && [dict exists $flops_of $want]} {
+    lassign [end_near $first $port $want] first_ok first_span
+    lassign [end_near $last $out $want] last_ok last_span
+    set ends_ok [expr {$first_ok && $last_ok}]
+    set spans [format "starts %.0f um from scan_in, ends %.0f um from scan_out" $first_span $last_span]
   }
-  puts [format "     chain %d: %5d flops on %s" $index $length [join $clocks]]
+  incr stitched $length
+  if {$length == 0 || $clocks ne [list $want] || !$end_ok || $sync_end || !$ends_ok} {
+    lappend problems "chain $index: $length flops on {$clocks}, end gated [expr {$end_ok ? "yes" : "no"}], ends on first stage [expr {$sync_end ? "yes" : "no"}], $spans"
+  }
+  puts [format "     chain %d: %5d flops on %s, %s" $index $length [join $clocks] $spans]
 }
 check scan_chains [expr {[llength $problems] == 0 && $stitched == $scan_flops}] \
   "8 chains, $stitched of $scan_flops scan flops stitched [join $problems {; }]"
