@@ -315,6 +315,45 @@ if {$route_needed} {
       dict set touched $name $net
     }
   }
+
+  # NEIGHBOURS OF CHANGED CELLS
+  # A kept wire beside a new cell can leave an untouched neighbour's pin with no access point, and the router then
+  # stops (DRT-1231 on a scan-enable pin in make-3's first ECO). The nets of every cell within 1 um of a changed
+  # cell, on its row or the rows above and below, lose their wires too.
+  set changed_boxes {}
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$location eq [$inst getLocation] &&
+          [regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]} continue
+    }
+    lappend changed_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box dy]]
+  }
+  set reach [expr {$dbu * 1}]
+  set neighbours 0
+  foreach changed $changed_boxes {
+    lassign $changed x1 x2 y height
+    foreach row_y [list [expr {$y - $height}] $y [expr {$y + $height}]] {
+      if {![dict exists $rows $row_y]} continue
+      foreach entry [dict get $rows $row_y] {
+        lassign $entry left right inst
+        if {$right < $x1 - $reach || $left > $x2 + $reach} continue
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  puts "eco: [llength $changed_boxes] changed cells, $neighbours cells beside them"
   set removed 0
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -325,7 +364,34 @@ if {$route_needed} {
   puts "eco: wires of $removed nets removed, [dict size $touched] nets to route"
 
   # DETAILED ROUTE
-  detailed_route -output_drc $flow_out/reports/eco_drc.rpt -verbose 1
+  # Should the router still find a pin without an access point, the nets of that pin's cell lose their wires and it
+  # runs again. The pin is read from this session's log (STAGE_LOG), since the error carries only its number.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $flow_out/reports/eco_drc.rpt -verbose 1} message]} break
+    set pin ""
+    if {[info exists ::env(STAGE_LOG)] && [file readable $::env(STAGE_LOG)]} {
+      foreach {line found} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} \
+                              [exec cat $::env(STAGE_LOG)]] {
+        set pin $found
+      }
+    }
+    if {$attempt >= 6 || $pin eq "" || [string first / $pin] < 0} {
+      error "detailed route failed: $message"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed route failed on $pin, whose cell is not found"
+    }
+    set removed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+    puts "eco: no access point at $pin, wires of $removed nets of [$inst getName] removed, route $attempt repeated"
+  }
   set open_nets [unrouted_nets]
   if {[llength $open_nets]} {
     error "[llength $open_nets] nets left unrouted: [lrange $open_nets 0 9]"

@@ -21,7 +21,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(O
 # way leaves no database that make would take as done. A recipe that fails later loses its target (.DELETE_ON_ERROR).
 # The second argument adds settings to the stage's environment, and the third names the log of a script run twice.
 stage = mkdir -p $(FLOW_OUT)/logs && cd $(PROJECT_ROOT) && \
-        FLOW_OUT=$(FLOW_OUT) SYNTH_NETLIST=$(SYNTH_NETLIST) $(2) \
+        FLOW_OUT=$(FLOW_OUT) SYNTH_NETLIST=$(SYNTH_NETLIST) STAGE_LOG=$(FLOW_OUT)/logs/$(or $(3),$(1)).log $(2) \
         openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/$(1).tcl > $(FLOW_OUT)/logs/$(or $(3),$(1)).log 2>&1 || \
         { tail -n 30 $(FLOW_OUT)/logs/$(or $(3),$(1)).log; exit 1; }; \
         ! grep -E 'STA-(0349|0351|0361|0363|0366|0471)\]' $(FLOW_OUT)/logs/$(or $(3),$(1)).log
