@@ -56,9 +56,10 @@ Release 1.1 is meant to sign off on any rebuild. Its changes, each with its reas
   another at detailed placement, on any machine, and the margins are meant to cover that rather than a repeat.
 
 The clean build of release 1.1 (make-3) started from commit 89b34b3, whose files up to detailed routing are those of the
-later commits. It has reached detailed routing on the machine of make-2, and the ECO, swap, finish and sign-off stages run
-at the commit that carries their scripts. Until it ends in SIGNOFF PASS with `make check-margins` passing, the targets
-below are release 1.0's (make-2 and signoff-8).
+later commits, on the machine of make-2. Its route stage ended with no marker and 5.8 ps short of setup at SS, against
+make-1's 24.1. Its first ECO run stopped in detailed routing on a pin left without an access point (DRT-1231), and the
+ECO, which now also clears the wires beside every changed cell, runs again at commit 9e90b22. Until make-3 ends in
+SIGNOFF PASS with `make check-margins` passing, the targets below are release 1.0's (make-2 and signoff-8).
 
 The release contains the RTL, the flow and constraints that rebuild the GDS from synthesis, the sign-off configuration, our own
 checks, the hand-off views that `make views` writes (GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, early and
