@@ -332,7 +332,7 @@ if {$route_needed} {
       if {$location eq [$inst getLocation] &&
           [regsub {_ASAP7_75t_(L|R|SL)$} $master {}] eq [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}]} continue
     }
-    lappend changed_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box dy]]
+    lappend changed_boxes [list [$box xMin] [$box xMax] [$box yMin] [expr {[$box yMax] - [$box yMin]}]]
   }
   set reach [expr {$dbu * 1}]
   set neighbours 0
