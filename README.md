@@ -57,8 +57,9 @@ Release 1.1 is meant to sign off on any rebuild. Its changes, each with its reas
 
 The clean build of release 1.1 (make-3) started from commit 89b34b3, whose files up to detailed routing are those of the
 later commits, on the machine of make-2. Its route stage ended with no marker and 5.8 ps short of setup at SS, against
-make-1's 24.1. Its first ECO run stopped in detailed routing on a pin left without an access point (DRT-1231), and the
-ECO, which now also clears the wires beside every changed cell, runs again at commit 9e90b22. Until make-3 ends in
+make-1's 24.1. Its first ECO run stopped in detailed routing on a pin left without an access point (DRT-1231), the second
+on an error in the new search for the cells beside changed ones, and the ECO runs a third time at commit 9894e9c. Until
+make-3 ends in
 SIGNOFF PASS with `make check-margins` passing, the targets below are release 1.0's (make-2 and signoff-8).
 
 The release contains the RTL, the flow and constraints that rebuild the GDS from synthesis, the sign-off configuration, our own
@@ -133,6 +134,9 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 - Release 1.0 passes hold at FF by 0.7 ps in sign-off (signoff-8) and misses it by 0.26 ps on a rebuild (rebuild-1), on the
   port path from `scan_in[0]` to chain 0's first register. Release 1.1's changes aim at this path and at the margins, but
   no build of release 1.1 has reached sign-off yet.
+- `signoff run --release` on release 1.0's layout failed the rtl check, which the plain run passes: 1,884 registers'
+  next states differ through 12 registers of `u_engine1.u_inverse_transform` that synthesis renamed or merged (run
+  release-try). Release 1.1's release run will meet the same bar until those registers keep their names or are listed.
 - The margins (5 ps setup, 3 ps hold) rest on two builds of one commit. A third build that parts further would need them
   wider. The swap stage can mend a shortfall only by flavour swaps on routed wires, so an endpoint whose cells are RVT
   already stays short (swap-6, on make-2's `scan_in[0]` path).
