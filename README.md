@@ -58,9 +58,12 @@ Release 1.1 is meant to sign off on any rebuild. Its changes, each with its reas
 The clean build of release 1.1 (make-3) started from commit 89b34b3, whose files up to detailed routing are those of the
 later commits, on the machine of make-2. Its route stage ended with no marker and 5.8 ps short of setup at SS, against
 make-1's 24.1. Its first ECO run stopped in detailed routing on a pin left without an access point (DRT-1231), the second
-on an error in the new search for the cells beside changed ones, and the ECO runs a third time at commit 9894e9c. Until
-make-3 ends in
-SIGNOFF PASS with `make check-margins` passing, the targets below are release 1.0's (make-2 and signoff-8).
+on an error in the new search for the cells beside changed ones; the third, at commit 4a47cf2, routed clean. `make signoff`
+then ended with setup met at SS by 12.4 ps and hold at FF by 4.75 ps, over the 5.0 and 3.0 ps margins, and its only failure
+was the two pending rows under which nothing failed any more, so the pending list is now empty
+([runs/make3_summary.txt](runs/make3_summary.txt)). Sign-off with the empty list and `signoff run --release` on make-3's
+database have not yet ended; until they pass, release 1.1 is not signed off and the targets below are release 1.0's
+(make-2 and signoff-8).
 
 The release contains the RTL, the flow and constraints that rebuild the GDS from synthesis, the sign-off configuration, our own
 checks, the hand-off views that `make views` writes (GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, early and
@@ -80,7 +83,7 @@ swap stage that applies its swaps to the database as routed replace the full-rou
 in the swap stage to a target that carries the difference between the flow's two-corner session and sign-off's one-corner
 sessions, while two clock gates of engine 0's block buffer take RVT to bring the core_clk skew under 80 ps.
 
-The pending list ([signoff/pending](signoff/pending)) holds rebuild-1's hold miss at FF, in both modes.
+The pending list ([signoff/pending](signoff/pending)) is empty (make-3).
 
 ## Targets and results
 
