@@ -81,3 +81,7 @@ reason = "the registers are 32 bits at word addresses, so the byte offset within
 what = "constant_output"
 names = ["pix0_slice", "pix1_slice"]
 reason = "each lane always carries the same slice, so its slice tag is tied to the lane's number"
+
+[[retimed]]
+registers = ["u_engine*.u_inverse_transform.row*"]
+reason = "the inverse transform's one-hot row[0] is loaded from the reconstruction unit's stage[0] and each further row[k] from row[k-1], as stage[k+1] is from stage[k], under the same synchronous reset, so row[k] always equals stage[k+1]; synthesis merges each pair and keeps the reconstruction unit's name"
