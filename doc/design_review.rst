@@ -4,10 +4,10 @@ Fonyod-DSC design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later by
 reading the plan against the requirements. Each finding below was worked as a concrete case, and the plan or the specification was
 changed. The last column names the bench run (``+test=NAME`` of the top-level testbench) or the layout run that covers it.
-Every bench run named here passes on the current RTL (17 of 17 bench items in the sign-off run signoff-8). Every layout run
-named here has run on release 1.0's layout (make-2 and its sign-off run signoff-8): the floorplan check, placed timing, the
-clock-tree and skew scripts and the IR drop. A rebuild of release 1.0 on a second machine then missed hold at FF (run
-rebuild-1), which the third section takes up.
+Every bench run named here passes on the current RTL (17 of 17 bench items in the sign-off run of make-4). Every layout run
+named here has run on release 1.1's layout (make-4, commit c4bd542, and its sign-off run): the floorplan check, placed
+timing, the clock-tree, skew and offset scripts, the IR drop, the scan shift and the timing margins. A rebuild of release
+1.0 on a second machine had missed hold at FF (run rebuild-1), which the third section takes up.
 
 First review
 ------------
@@ -102,8 +102,9 @@ First review
      - The rate-buffer pair and its decoders draw about 2 W/mm2, which gives 3.2 to 4.1% static drop against the 3% limit.
      - M8 and M9 are widened over the rate-buffer pair and the walls. The first IR run from the placed database looks at that
        cluster.
-     - ``signoff`` IR drop with sources at the bump pitch: 2.46% on ``VDD`` and 2.20% on ``VSS`` over the block, and within
-       20 um of the rate-buffer pair 1.72% and 1.86% (signoff-8 on make-2, read by ``scripts/ir_region.py``)
+     - ``signoff`` IR drop with sources at the bump pitch: 2.21% on ``VDD`` and 2.17% on ``VSS`` over the block, and within
+       20 um of the rate-buffer pair 1.71% and 2.02% (make-4's sign-off run, read by ``scripts/ir_region.py``; release 1.0:
+       2.46%, 2.20%, 1.72% and 1.86% in signoff-8)
 
 Second review
 -------------
@@ -185,5 +186,7 @@ This case came from a second build of release 1.0 and changed the scan stitching
      - Chains start and end next to their pins, on a first register clocked no later than the port reference. Sign-off must
        keep 5 ps of setup at SS and 3 ps of hold at FF, which the swap stage measures in one-corner sessions as sign-off does
        (specification, clocking and timing margins).
-     - ``make signoff`` from a clean checkout of release 1.1, with ``make check-margins`` on its sign-off report
+     - ``make signoff`` from a clean checkout of release 1.1 (make-4, AMD EPYC machine): SIGNOFF PASS with setup +10.9 ps at
+       SS and hold +4.1 ps at FF, and ``make check-margins`` with 0 of 8 figures short. The build of the same flow on the
+       Xeon machine (make-3) read +12.4 ps and +4.75 ps
 
