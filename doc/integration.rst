@@ -7,9 +7,9 @@ with ten fakeram_256x128 SRAMs, four asynchronous clocks (``core_clk``, ``link_c
 panel compensation engine's 256-bit table bus passes through it from the west edge to the east edge. Ports, registers and
 function are specified in the interface document (Fonyod-DSC interface) and the specification (Fonyod-DSC specification).
 
-The block is signed off. The release database is run make-2, which ``make signoff`` rebuilt from a clean checkout, and the
-whole sign-off run on it (signoff-8) passed. Figures come from those two runs and, where named, from earlier runs, as the run
-table (Runs) lists them.
+The block is signed off as release 1.1 (commit c4bd542). The release database is run make-4, which ``make signoff`` rebuilt
+from a clean checkout, and the whole sign-off run in that make passed, as did ``signoff run --release`` on the same
+database. Figures come from make-4 and, where named, from earlier runs, as the run table (Runs) lists them.
 
 Outline and pins
 ----------------
@@ -28,7 +28,7 @@ table-bus pin. Other pins take their place inside their region from placement, s
 stands over the rate-buffer pair or over a reorder SRAM.
 
 ============ ================================================== ====== ===== ================ ===================
-group        ports                                              edge   layer region (um)      placed, make-2 (um)
+group        ports                                              edge   layer region (um)      placed, make-4 (um)
 ============ ================================================== ====== ===== ================ ===================
 test         ``scan_in``, ``scan_out``, ``scan_en``,            north  M5    x 11.1 to 57.5   x 53.9 to 57.4
              ``test_mode``, ``core_rst_n``
@@ -60,7 +60,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to
 M8 (east-west) and M9 (north-south). The supply pins are the M9 straps, which run the full height of the die: 29 for ``VDD``
-and 27 for ``VSS`` (make-2). Straps are 1.6 um wide with a pair every 10.8 um, and 2.0 um wide with a pair every 6.0 um over
+and 27 for ``VSS`` (make-4). Straps are 1.6 um wide with a pair every 10.8 um, and 2.0 um wide with a pair every 6.0 um over
 the line-buffer walls and the rate-buffer pair. M8 is widened the same way over the north band (y above 121.8 um) that
 holds the rate-buffer pair and its decoders, the densest part of the block.
 
@@ -75,14 +75,14 @@ The drop is judged at the typical corner (0.7 V) with the bumps as ideal sources
 on the routed netlist, with 3 mW added for every SRAM.
 
 =============================================== ================= =================
-figure (signoff-8, on make-2)                   ``VDD``           ``VSS``
+figure (make-4's sign-off run)                  ``VDD``           ``VSS``
 =============================================== ================= =================
-worst static drop                               17.2 mV (2.46%)   15.4 mV (2.20%)
+worst static drop                               15.5 mV (2.21%)   15.2 mV (2.17%)
 average static drop                             6.6 mV            5.3 mV
-share of the block's 3% limit                   82%               73%
+share of the block's 3% limit                   74%               72%
 =============================================== ================= =================
 
-The workload draws 105.5 mW (signoff-8), about 151 mA, or 6.0 mA for each ``VDD`` bump on average. The drop in the bumps,
+The workload draws 104.9 mW (make-4), about 150 mA, or 6.0 mA for each ``VDD`` bump on average. The drop in the bumps,
 the package and any chip grid between the bumps and the block's M9 is not in these figures and adds to them, so the chip's
 own share must fit in what its budget leaves after the block's.
 
@@ -96,20 +96,20 @@ clock pin drives a BUFx24 root buffer placed beside the pin.
 The parent must balance each clock against the block's insertion delay. The port budgets in the next section are given
 against the clock at a port register at the tree's mean arrival, so the parent's own interface registers must be clocked at
 that arrival to have the whole budget. Arrivals are from the clock pin to register clock pins, on extracted wires with 5%
-OCV (``scripts/backend_figures.tcl`` on make-2). The mean is taken midway between early and late arrival, and for
+OCV (``scripts/backend_figures.tcl`` on make-4). The mean is taken midway between early and late arrival, and for
 ``core_clk`` over the registers outside the offset groups. The range runs from the earliest early to the latest late arrival.
 The typical corner was not measured.
 
 ============ ========== ============= ================= ============= =================
 clock        period     mean at SS    range at SS       mean at FF    range at FF
 ============ ========== ============= ================= ============= =================
-``core_clk`` 889 ps     249.9 ps      192.8 to 310.4 ps 185.2 ps      138.0 to 231.3 ps
-``link_clk`` 3.2 ns     174.0 ps      131.6 to 226.9 ps 134.6 ps      94.4 to 185.7 ps
-``fm_clk``   1333 ps    232.4 ps      203.9 to 269.4 ps 155.9 ps      136.8 to 187.4 ps
-``apb_clk``  10 ns      91.5 ps       80.4 to 102.3 ps  63.0 ps       54.5 to 71.3 ps
+``core_clk`` 889 ps     250.3 ps      196.1 to 321.4 ps 185.3 ps      142.3 to 245.6 ps
+``link_clk`` 3.2 ns     165.2 ps      129.0 to 218.0 ps 125.0 ps      90.6 to 175.3 ps
+``fm_clk``   1333 ps    233.2 ps      204.6 to 261.5 ps 156.3 ps      137.3 to 183.6 ps
+``apb_clk``  10 ns      91.1 ps       80.5 to 102.8 ps  62.5 ps       54.6 to 71.8 ps
 ============ ========== ============= ================= ============= =================
 
-``core_clk`` has 74.0 ps of skew at SS and 61.9 ps at FF outside its offset groups (make-2), within the block's own
+``core_clk`` has 78.0 ps of skew at SS and 68.3 ps at FF outside its offset groups (make-4), within the block's own
 target of 80 ps. The offset groups clock the rate- and line-buffer SRAMs early and the reconstruction loop late, as the
 skew plan (Fonyod-DSC skew plan) lists. They hold no port register and need nothing from the parent. In ``shift`` all four
 clocks run at 10 ns.
@@ -168,11 +168,11 @@ Scan
 The block has eight scan chains, each on one clock, which shift at 100 MHz on all four trees with ``scan_en`` and
 ``test_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, so gated clocks run while shifting. Every
 ``scan_out`` is its chain's last stage gated by ``test_mode``, so it is 0 in ``func``. The 18,036 scan flops are every flop
-of the design except the 12 reset-synchronizer flops, which have an asynchronous reset and are on no chain (make-2). Resets do not
+of the design except the 12 reset-synchronizer flops, which have an asynchronous reset and are on no chain (make-4). Resets do not
 disturb shifting, because every scan flop resets through its data input, which ``scan_en`` bypasses.
 
 ======= ============ ================== ===================
-chain   clock        length, make-2     ports
+chain   clock        length, make-4    ports
 ======= ============ ================== ===================
 0 to 3  ``core_clk`` 3,189 each         ``scan_in[3:0]``, ``scan_out[3:0]``
 4       ``core_clk`` 3,188              ``scan_in[4]``, ``scan_out[4]``
@@ -193,7 +193,7 @@ Table bus
 is a column of 257 flops just inside the west wall, stage 2 lies east of the middle, and the wires between them run east
 on M6. ``fm_clk`` clocks nothing else in the block. The Liberty models show the bus as an input check and an output arc on
 ``fm_clk``, not as a latency, so the parent's models must take the two cycles from this note. The latency is checked by
-the testbench's table-bus run, which passes in signoff-8 (bench and gate-level checks).
+the testbench's table-bus run, which passes in make-4's sign-off run (bench and gate-level checks).
 
 Views
 -----
@@ -225,9 +225,11 @@ optimistic.
 Every arc starts at a pin of the block. The delay that the SDC's driver (BUFx4_ASAP7_75t_R) adds into the lumped pin
 capacitance is left to the parent, which times its own driver, and the rest of what the flat block reads from the pin to
 its first load stays in the arc. This rest is the resistance of the port wire, which a lumped capacitance cannot show,
-and it is large on the long scan input wires: ``scan_in[0]`` at FF takes 23.8 ps from the pin to its first load, of which
-the driver into the lumped 16.5 fF takes 11.9 ps. The early library gives each input the capacitance of its net with the
-cells' low pin capacitance and the late library the high one, as the flat block loads its drivers. A clock-to-output
+and it was large on release 1.0's long scan input wires: there ``scan_in[0]`` at FF took 23.8 ps from the pin to its
+first load, of which the driver into the lumped 16.5 fF took 11.9 ps (make-2). In release 1.1 every chain starts within
+50 um of its pin on the placed database, except the APB chain (163 um, make-4). The early library gives each input the
+capacitance of its net with the cells' low pin capacitance and the late library the high one, as the flat block loads its
+drivers. A clock-to-output
 table gives the flat figure when the parent loads the pin with the SDC's 10 fF, and it follows the output cell's own
 table, derated by 5%, at other loads.
 
@@ -244,7 +246,7 @@ with the slew of the SDC's driver, so a parent driver with a much slower edge at
 
 ``make -j2 view-check`` times the abstract and both libraries in a wrapper with the whole SDC, including the derating of
 1.0 on the block's cell, and compares every figure with the flat block. No model figure may show more slack than the
-flat block, nor a later shortest or an earlier longest clock latency, and none may read more than 1 ps worse. On make-2
+flat block, nor a later shortest or an earlier longest clock latency, and none may read more than 1 ps worse. On make-4
 the check passes with the following pessimism, model against flat, over the ten port groups (setup and hold) and the
 four clock latencies of each mode and corner.
 
@@ -253,15 +255,15 @@ mode   corner  least pessimism   most pessimism
 ====== ======= ================= ================
 func   SS      0.05 ps           0.05 ps
 func   TT      0.05 ps           0.05 ps
-func   FF      0.05 ps           0.05 ps
-shift  SS      0.05 ps           0.06 ps
-shift  TT      0.04 ps           0.06 ps
-shift  FF      0.05 ps           0.05 ps
+func   FF      0.04 ps           0.05 ps
+shift  SS      0.05 ps           0.05 ps
+shift  TT      0.05 ps           0.05 ps
+shift  FF      0.04 ps           0.05 ps
 ====== ======= ================= ================
 
-Flat and with the whole SDC, ``scan_in`` hold at FF is +0.7 ps in ``func`` and +0.4 ps in ``shift`` (view check's own
-flat session; sign-off reads +0.7 ps in both), which leaves the parent's scan drivers nothing beyond the SDC's minimum
-input delay of 0 ps. The models read both 0.05 ps lower, at +0.63 and +0.32 ps.
+Flat and with the whole SDC, ``scan_in`` hold at FF is +7.94 ps in both modes (view check's own flat session on make-4;
+release 1.0 read +0.7 ps), which leaves the parent's scan drivers that much beyond the SDC's minimum input delay of 0 ps.
+The models read it 0.05 ps lower, at +7.89 ps.
 
 Estimates and open items
 ------------------------
@@ -269,8 +271,8 @@ Estimates and open items
 The fakeram_256x128 model has one typical Liberty view for every corner, and the SDC derates its delays by 10% each way.
 These figures therefore rest on a typical SRAM model and are estimates:
 
-- slack at SS and FF on every path that starts or ends at an SRAM (signoff-8), and the offset groups set from it
-- the workload power and the IR drop (signoff-8)
+- slack at SS and FF on every path that starts or ends at an SRAM (make-4), and the offset groups set from it
+- the workload power and the IR drop (make-4)
 
 Port timing, the insertion delays and the table bus do not pass through an SRAM.
 
@@ -279,6 +281,7 @@ test enable, OpenSTA passes no clock edge through the gate, so the registers beh
 write the models, and those chains start on such registers. The ``func`` models carry the same scan-input checks, with the
 same clock arrivals, and sign-off times both modes with its own model of the gate.
 
-On make-2, slack is met in both modes at every corner (signoff-8: worst setup +10.4 ps at SS, worst hold +2.1 ps at SS,
-+6.9 ps at TT and +0.7 ps at FF), and the clock, area and Vt targets of the block's own scripts hold. The database must be
+On make-4, slack is met in both modes at every corner (worst setup +10.9 ps at SS, worst hold +22.3 ps at SS, +13.4 ps at
+TT and +4.1 ps at FF), with the margins of 5 ps of setup at SS and 3 ps of hold at FF kept, and the clock, area and Vt
+targets of the block's own scripts hold. The database must be
 taken from the release commit's build (``make signoff``), whose GDS holds the router's patches.
