@@ -37,7 +37,7 @@ and shift), against margins of 5.0 and 3.0 ps. `signoff run --release` on the sa
 pending list empty, printed `SIGNOFF PASS fonyod_dsc: 29 passed` (run release-1, check lines in
 [runs/release1_summary.txt](runs/release1_summary.txt)).
 
-The same release built on the Xeon machine of make-2 (2.0 GHz, 15 cores, run make-3) reached +12.4 ps of setup and
+The same flow built on the Xeon machine of make-2 (2.0 GHz, 15 cores, run make-3) reached +12.4 ps of setup and
 +4.75 ps of hold in sign-off; its sign-off failed only on the two rows of release 1.0 that the pending list still held,
 under which nothing failed any more, and its databases were lost with that machine before the release run ended. The two
 builds are equal to the tenth of a ps up to the global route and part in detailed routing (runs make-3 and make-4 in
