@@ -167,7 +167,8 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
   stage's crowded M2 was eased for release 1.1 by grl-1's layer adjustments (0.65, 0.50 and 0.15), which took the detailed
   route from 143 to 129 minutes on make-1's tree. The swap stage of release 1.1 adds two rounds of one-corner sessions
   (21 minutes in swap-6, on a loaded machine).
-- CI takes 28.9 minutes (ci-3), against the 20 it aims at. Early sign-off reads the stitched database while detailed
+- CI took 28.9 minutes (ci-3, loaded Xeon machine), against the 20 it aims at, and 14.5 minutes on release 1.1 on the
+  AMD EPYC machine (ci-4). Early sign-off reads the stitched database while detailed
   placement runs beside it, and the floorplan check and its bad inputs follow side by side, so the wait is the flow through
   scan stitching and about five minutes more. In ci-3 synthesis took 4.4 minutes, the power grid 3.4, global placement 10.6
   and scan stitching 4.8, at four threads. On the stitched database, early sign-off judges the taps of the cells that lie on
