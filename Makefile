@@ -9,6 +9,7 @@ PYTHON       ?= python3
 include flow/flow.mk
 include flow/backend.mk
 include tests/checks.mk
+include eco/output_range/eco.mk
 
 .PHONY: cases model-test bench mutants coverage stitch early check-floorplan ci signoff clean
 

@@ -206,7 +206,8 @@ Registers
 
 All registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore writes. Geometry, chunk and rate-control
 registers are sampled by each engine at the start of each frame (chunk and enable by the splitter at each frame's first word).
-The quantizer tables are read when each block is dequantized.
+The quantizer tables are read when each block is dequantized. ``OUTPUT_RANGE`` is taken by each pixel lane when it accepts the first
+pixel of a frame, and a pixel leaves the lane in the same cycle as in release 1.1, so the clamp adds no latency.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,13 @@ The quantizer tables are read when each block is dequantized.
      - RW
      - 4096
      - fullness at the start of a frame
+   * - 0x028
+     - ``OUTPUT_RANGE``
+     - 9..0 ``LOW``, 25..16 ``HIGH``
+     - RW
+     - ``LOW`` 0, ``HIGH`` 1023
+     - code range of both pixel lanes, taken by each lane at its frame start (release 1.2; in release 1.1 the address
+       holds no register and reads 0)
    * - 0x040 + 4i, i = 0..14
      - ``RC_THRESH_i``
      - 15..0
@@ -315,6 +323,10 @@ Where requests meet
    * - reorder SRAM (one port)
      - the write of a block's top line and the sequencer's reads
      - order is free. A read never passes the write of the same entry
+   * - ``OUTPUT_RANGE`` (release 1.2)
+     - an APB write and a lane's acceptance of a frame's first pixel in the same core cycle
+     - that frame keeps the range held before the write, and the written range applies from the lane's next frame. The
+       other lane takes whichever value it holds at its own frame start
    * - APB bridge
      - a new access while a timed-out request is still up
      - the new access waits for the handshake to return to zero, within its own 16-cycle limit

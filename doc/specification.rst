@@ -300,6 +300,24 @@ that line has been read.
 A block's bottom line at pixel ``x`` is written into the line buffer only after the sequencer has read the old line at ``x``.
 Reset marks the old line as read.
 
+Output range
+------------
+
+From release 1.2 each lane clamps every 10-bit component of its pixels to the code range held in ``OUTPUT_RANGE``, for panels
+driven with limited-range video. A component ``c`` leaves the lane as ``min(max(c, LOW), HIGH)``. When ``LOW`` exceeds ``HIGH``,
+every component therefore leaves as ``HIGH``. The line and slice tags are not changed. Only the lane clamps: reconstruction, the
+line buffer and prediction keep the unclamped values, because the encoder predicts from them.
+
+A lane takes the range when it accepts the first pixel of a frame from the output sequencer. That is the first pixel after a core
+reset, and the first pixel after a pixel tagged as the frame's last. Every pixel of that frame is clamped to the value that
+``OUTPUT_RANGE`` held in the core cycle of that acceptance, so a frame never carries two ranges. A write that takes effect in the
+same core cycle or later applies from the lane's next frame. Each lane takes the range on its own, so one write can reach the
+two lanes' frames of different numbers. Every frame is completed, an aborted one included, so the next frame start always comes.
+
+A core reset sets ``LOW`` to 0 and ``HIGH`` to 1023, which passes every code unchanged. A block whose register is never written
+therefore sends exactly what release 1.1 sends. The clamp sits between the output sequencer and the lane's registers, in the
+same cycle, so latency and output rate are those of release 1.1 (the timing is derived under "Release 1.2 engineering change").
+
 Status and errors
 -----------------
 
