@@ -190,3 +190,84 @@ This case came from a second build of release 1.0 and changed the scan stitching
        SS and hold +4.1 ps at FF, and ``make check-margins`` with 0 of 8 figures short. The build of the same flow on the
        Xeon machine (make-3) read +12.4 ps and +4.75 ps
 
+
+Release 1.2 ECO review
+----------------------
+
+The ECO plan in the specification ("Release 1.2 engineering change") was reviewed by a reviewer who had only the requirements
+and that plan, and who worked each case below through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - Nets are matched by random simulation. The write strobe of ``0x028`` is true on one even pattern in about 4,096, so on
+       some runs no pattern hits it, the strobe reads all zeros and is taken from a constant of the base. The check on other
+       random values misses it the same way.
+     - A value that is 1, or 0, in fewer than 256 of the 16,384 patterns is never matched, and its logic is copied. A third
+       of the patterns is sparse and a third dense, which hits a ten-bit decode in about one pattern in 190. Sign-off's
+       ``equiv`` proves the result.
+     - the tool's final check, seen to fail with one edit left out (``--drop-edit``); ``equiv`` on the ECO database
+   * - E2
+     - high
+     - The nearest-register rule hangs a lane's 21 new registers on one leaf, whose delay rises for every sink on it. With
+       2.0 ps of skew to spare on make-4, one late leaf breaks the 80 ps bar.
+     - At most six new sinks on one leaf, and of the leaves within 25 um the one whose SS arrival is nearest the common
+       arrival. Skew and insertion are measured on the ECO database.
+     - leaf report of the ECO stage; our skew and insertion scripts on the ECO database
+   * - E3
+     - medium
+     - The two lanes carry the two halves of one panel frame and start their frames at different times. A write between the
+       two starts gives the halves different ranges.
+     - None in the block: the function asks for each lane to take the range at its own frame start. The specification says
+       that a write made while both lanes are between frames reaches both halves of the next panel frame.
+     - bench ``range`` (a write during a frame on one lane)
+   * - E4
+     - medium
+     - Two compares of the component against ``LOW`` and ``HIGH`` cannot tell ``LOW`` above ``HIGH`` from a normal range, and
+       ``min(max())`` in series would take twice the gate levels.
+     - The RTL compares ``LOW`` with ``HIGH`` too, from registers, beside the two compares: ``HIGH`` where the component is
+       above it or the range is inverted, else ``LOW`` where the component is below it. The plan's wording is corrected.
+     - bench ``range`` (``LOW`` above ``HIGH``); routed timing of the clamp on the ECO database
+   * - E5
+     - medium
+     - New loads join base nets, a reset tree among them, possibly far from the new logic, and can break the slew and
+       capacitance limits of base drivers that the ECO may not resize.
+     - A new load on a buffer tree joins the branch whose driver stands nearest. Base cells are untouchable during repair,
+       and a base driver over its limits gets a buffer ahead of the new loads alone.
+     - sign-off slew, capacitance and fanout on the ECO database
+   * - E6
+     - medium
+     - The 266 ps of slack was read for the select only, and the lane data nets now also drive the clamp.
+     - The figure is the worst over every start point of the paths into the 120 lane registers (sequencer state, word
+       registers, select). The word registers hold the reorder reads, so no SRAM lies on these paths. The added load is
+       timed on the ECO database.
+     - worst path through the new logic in the ECO stage's reports; sign-off timing
+   * - E7
+     - medium
+     - New scan links between registers on different leaves can miss hold at FF in shift, and an odd number of new stages
+       turns the chain's polarity.
+     - The hold step times shift paths too, since the flow's SDC leaves the scan enable free. The scan shift simulation traces
+       every chain from the database, so the polarity follows.
+     - scan shift simulation and sign-off's shift hold on the ECO database
+   * - E8
+     - medium
+     - The frozen comparison's exceptions name ``eco_*``, but the new registers keep their synthesized names and repair cells
+       take the tool's names.
+     - The registers are listed by pattern. Cells that the repair adds are renamed ``eco_*``, and the stage stops on a new cell
+       with any other name.
+     - ``frozen`` on the ECO database
+   * - E9
+     - low
+     - The retry after a pin without an access point removes wires, which does not help a new cell whose pin is blocked by
+       its own neighbours.
+     - None: in the base's ECO (make-4) the error came from kept wires on an untouched neighbour, which the retry cleared. A
+       pin that stays blocked stops the stage after six attempts.
+     - ECO stage log

@@ -312,7 +312,8 @@ A lane takes the range when it accepts the first pixel of a frame from the outpu
 reset, and the first pixel after a pixel tagged as the frame's last. Every pixel of that frame is clamped to the value that
 ``OUTPUT_RANGE`` held in the core cycle of that acceptance, so a frame never carries two ranges. A write that takes effect in the
 same core cycle or later applies from the lane's next frame. Each lane takes the range on its own, so one write can reach the
-two lanes' frames of different numbers. Every frame is completed, an aborted one included, so the next frame start always comes.
+two lanes' frames of different numbers. A write made while both lanes are between frames reaches both halves of the next
+panel frame. Every frame is completed, an aborted one included, so the next frame start always comes.
 
 A core reset sets ``LOW`` to 0 and ``HIGH`` to 1023, which passes every code unchanged. A block whose register is never written
 therefore sends exactly what release 1.1 sends. The clamp sits between the output sequencer and the lane's registers, in the
@@ -757,3 +758,106 @@ registers behind the gates are untimed there. The ``func`` sessions time the sam
 and sign-off times both modes with its own model of the gate.
 
 Two builds are a small sample, so the margins are a floor, and a third build that parts further would widen them.
+
+Release 1.2 engineering change
+------------------------------
+
+Release 1.2 adds ``OUTPUT_RANGE`` (see "Output range") to release 1.1's routed database as a functional ECO. Release 1.1's
+RTL, constraints and flow stay as they are, so ``make`` still rebuilds and signs off the base. The change lives in
+``eco/output_range/``: the RTL, model and bench changes as patches, which make applies to a copy of the sources under
+``build/eco/output_range/source``, and the stage that edits the base's final database.
+
+Latency
+~~~~~~~
+
+The clamp goes between the output sequencer's select and the lane's skid and output registers, in the same cycle. On
+make-4's routed database the worst SS slack in ``func`` through the lane data into those 120 registers, over every start
+point (the sequencer's state, its word registers and the select), is 266.0 ps (``u_engine1.u_output_lane.skid_data[29]``,
+from ``u_row_reorder.pixel_index``). The clamp compares the component with ``LOW`` and with ``HIGH`` side by side, and
+``LOW`` with ``HIGH`` from registers, then selects ``HIGH`` where the component is above it or the range is inverted, else
+``LOW`` where the component is below it. That is about seven gate levels, which we estimate at 150 ps at SS with its wires. That leaves about 110 ps, far more than the 5 ps setup margin, so the clamp adds no cycle of latency.
+The range select (``frame_start``) and the range registers are flops, and arrive long before the lane data. The worst path
+through the clamp on the ECO database is recorded in the runs record.
+
+Finding the change
+~~~~~~~~~~~~~~~~~~
+
+``eco/netlist_patch.py`` compares the base's final netlist with the synthesized copy. A second synthesis maps unchanged logic
+differently, so the two netlists are matched by function, not by name: registers, clock gates, macros, ports and ties keep
+their names and are simulated on the same random values (16,384 patterns), and a net whose values match a base net is taken
+from the base. A register input whose values differ, or that depends on a new register, is patched in one of three ways, in
+this order:
+
+- the new function only adds ones to the old one (the read path, since ``0x028`` read 0): an OR gate at the register input,
+  fed by the old logic and by the new term;
+- one net of the old cone, replaced at its loads on the way to the register, gives the new function (the lane data, replaced
+  by the clamped data): those loads are rewired, and the gates that drive nothing else keep their places;
+- otherwise the new cone is copied.
+
+Copied logic stops at every net that the base already has, in either polarity. New registers are added under the names that
+synthesis gave them. The edited netlist is then simulated again on other random values and must give every register, clock
+gate, macro and output port of the synthesized copy, or the stage stops. Sign-off's ``equiv`` proves the result.
+
+On make-4's database the difference is 62 new registers (``range_low``, ``range_high`` and each lane's ``frame_start``,
+``frame_low`` and ``frame_high``), 140 changed register inputs (60 lane registers in each engine and 20 read-data bits),
+1,322 gates, 120 rewired pins, 20 OR gates among the gates, and no base cell removed. The match is by function, so the same
+edits follow from any rebuild of the base.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Fill is removed, every base cell is locked, and each new cell starts at the mean of the base pins it connects to
+  (cells that connect only to new cells take the mean of their new neighbours). Detailed placement then puts the new
+  cells on free sites, and no base cell moves. Fill is placed again at the finish.
+- Each new register hangs on the ``core_clk`` leaf net of the nearest base register that is clocked straight from the
+  register tree (not behind a clock gate and not in an offset group). No clock buffer is added. The leaves and their
+  arrivals are listed in the stage's report.
+- The new registers are scan flops (SDFH of the synthesized drive and flavour). Each group (the register file's 20 and
+  each lane's 21) is stitched, nearest first, into the core-clock chain at the link between two base registers closest to
+  the group, with the shift enable of that link. The scan shift simulation runs through every chain.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+Global routing runs on the whole design, and only the nets whose pins changed lose their wires before detailed routing, so
+the rest keep their routes. Should the router find a pin without an access point, the nets of that cell lose their wires
+and the route repeats, as in the base's ECO stage. Repair on the new nets comes first (slew, capacitance, setup), then
+delay cells at register inputs under the hold margin at FF, then the base's swap stage (threshold-voltage swaps on the
+routed wires, judged in one-corner sessions) and its finish stage (fill, GDS, SPEF) on the ECO's own folder
+(``build/eco/output_range/flow``). The hand-off views, the view check, the scan shift simulation and our own clock and area
+scripts then run on the ECO database.
+
+Judgement
+~~~~~~~~~
+
+The ECO's configuration (``signoff/fonyod_dsc_output_range.toml``) includes the same locked limits, judges the patched RTL,
+model and bench, and compares the ECO database with release 1.1's final database in ``[frozen]``: ports, pins, pin order,
+outline, placement and the clock tree are kept. The netlist and its logic change by design, and the base layers change where
+new cells and their wires go. The new cells are named ``eco_*`` and the new registers are new clock sinks, so both are
+listed as exceptions.
+
+Its goals on the frozen figures come from the difference above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - at most 1,600
+     - 1,384 cells of the difference, and about 15% more for buffers and hold delay cells on the new paths
+   * - ``cells_removed``
+     - 0
+     - no base cell is left without a load
+   * - ``cells_moved``
+     - 0
+     - base cells are locked during placement
+   * - ``nets_rerouted``
+     - at most 1,200
+     - 190 base nets take new loads and 120 lose one, plus clock leaves, scan links and their shift enables (about 30),
+       and room for the neighbours that the detailed router moves on the way
+
+Every target of the requirements is held on the ECO database as on the base. ``core_clk`` skew is the tightest: it passed
+our own 80 ps bar by 2.0 ps on make-4, and new sinks are the likeliest way to lose it, so new registers only join leaves
+that already carry base registers near them.

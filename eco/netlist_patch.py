@@ -1,6 +1,8 @@
 """Edits that turn a routed database's netlist into a resynthesized netlist of changed RTL.
 
-Usage: netlist_patch.py [--ignore-port PATTERN]... BASE.v NEW.v LIBERTY_AND_LEF_FILES... > EDITS
+Usage: netlist_patch.py [--ignore-port PATTERN]... [--drop-edit N] BASE.v NEW.v LIBERTY_AND_LEF_FILES... > EDITS
+
+--drop-edit leaves out the Nth connect edit, as a fault that the final check must find.
 
 Both netlists are flat. Registers, clock gates, macros, ports and tie cells keep their names from one synthesis to the
 next and are the anchors. A second synthesis maps unchanged logic differently, so every other net is known by its
@@ -19,6 +21,7 @@ The edits, one a line:
   disconnect INSTANCE PIN   a base pin off its net
   register NAME MASTER      a new register, whose clock and scan pins the ECO stage connects
   remove NAME               a base cell that drives nothing any more
+  equivalents NET NET...    nets of one buffer tree, so of one function, that a new load on the first may take
 and a summary in lines starting with '#'.
 """
 
@@ -40,6 +43,7 @@ OR_GATE = "OR2x2_ASAP7_75t_R"
 SUBSTITUTE_DEPTH = 6
 IGNORED_PORTS = []
 ORPHAN_COST = 20
+RARE = 256
 
 
 # LIBRARIES
@@ -219,8 +223,15 @@ SALT = [""]
 
 
 def random_value(key):
-    digest = hashlib.shake_256((SALT[0] + repr(key)).encode()).digest(PATTERN_BITS // 8)
-    return int.from_bytes(digest, "little")
+    """A third of the patterns draw each bit evenly, a third mostly 0 and a third mostly 1 (one in eight), so that
+    a decode of a ten-bit address, which even patterns hit once in 1,024, is hit in many."""
+    third = PATTERN_BITS // 3
+    words = [int.from_bytes(hashlib.shake_256(f"{SALT[0]}{key!r}/{draw}".encode()).digest(PATTERN_BITS // 8), "little")
+             for draw in range(3)]
+    low = (1 << third) - 1
+    middle = ((1 << (2 * third)) - 1) ^ low
+    high = MASK ^ low ^ middle
+    return (words[0] & low) | (words[0] & words[1] & words[2] & middle) | ((words[0] | words[1] | words[2]) & high)
 
 
 def base_type(master):
@@ -253,6 +264,8 @@ def check_edits(base, new, edits):
             del cells[words[1]][1][words[2]]
         elif words[0] == "remove":
             del cells[words[1]]
+        elif words[0] not in ("equivalents", "net"):
+            raise SystemExit(f"netlist_patch: edit not understood: {edit}")
     edited = Netlist.__new__(Netlist)
     edited.cells = cells
     edited.alias = base.alias
@@ -289,8 +302,12 @@ def check_edits(base, new, edits):
 
 def main():
     arguments = sys.argv[1:]
-    while arguments[0] == "--ignore-port":
-        IGNORED_PORTS.append(arguments[1])
+    drop = None
+    while arguments[0] in ("--ignore-port", "--drop-edit"):
+        if arguments[0] == "--ignore-port":
+            IGNORED_PORTS.append(arguments[1])
+        else:
+            drop = int(arguments[1])
         arguments = arguments[2:]
     base_path, new_path, libraries = arguments[0], arguments[1], arguments[2:]
     for path in libraries:
@@ -325,9 +342,24 @@ def main():
         depends[net] = result
         return result
 
-    # Base nets by value: the net nearest the logic's own driver, ahead of any buffer.
+    # Base nets by value: the net nearest the logic's own driver, ahead of any buffer. A value that is 1, or 0, in fewer
+    # than RARE patterns is never matched, since a rare condition (an address decode) is where two different functions
+    # can agree on every pattern. Such logic is copied instead, which is always right.
     by_value = {}
+    # Nets of one buffer tree carry exactly the same function. The ECO stage joins each new load to the member
+    # nearest to it.
+    def tree_root(net):
+        net = base.resolve(net)
+        while net in base.driver and base.driver[net][0] != "<port>" and is_buffer(base.cells[base.driver[net][0]][0]):
+            net = base.resolve(base.cells[base.driver[net][0]][1]["A"])
+        return net
+
+    tree = defaultdict(list)
+    for net in base.driver:
+        tree[tree_root(net)].append(net)
     for net, value in base_values.items():
+        if not RARE <= bin(value).count("1") <= PATTERN_BITS - RARE:
+            continue
         driver = base.driver.get(net)
         rooted = driver is not None and (driver[0] == "<port>" or not is_buffer(base.cells[driver[0]][0]))
         if value not in by_value or (rooted and not by_value[value][1]):
@@ -344,6 +376,14 @@ def main():
     def realize(net):
         """A database net that carries the new netlist's net, copying its logic where the base lacks it."""
         net = new.resolve(net)
+        if net in ("1'b0", "1'h0", "1'b1", "1'h1"):
+            if net not in copied:
+                name = fresh("cell_")
+                target = fresh("net_")
+                tie, pin = ("TIEHIx1_ASAP7_75t_R", "H") if net.endswith("1") else ("TIELOx1_ASAP7_75t_R", "L")
+                edits.extend([f"net {target}", f"cell {name} {tie}", f"connect {name} {pin} {target}"])
+                copied[net] = target
+            return copied[net]
         value = new.value(net)
         if value in by_value and not depends_on_new(net):
             return by_value[value][0]
@@ -359,10 +399,18 @@ def main():
             edits.append(f"connect {name} Y {target}")
             copied[net] = target
             return target
+        if net not in new.driver:
+            raise SystemExit(f"netlist_patch: {net} of the new netlist has no driver")
         cell, pin = new.driver[net]
         if cell == "<port>":
             raise SystemExit(f"netlist_patch: input port {pin} is not in the base")
         master, pins = new.cells[cell]
+        if base_type(master).startswith("TIE"):
+            name = fresh("cell_")
+            target = fresh("net_")
+            edits.extend([f"net {target}", f"cell {name} {master}", f"connect {name} {pin} {target}"])
+            copied[net] = target
+            return target
         # Synthesis buffers are left to the ECO's own repair, which sizes for the placed wires.
         if is_buffer(master):
             copied[net] = realize(pins["A"])
@@ -704,6 +752,16 @@ def main():
         print(f"# not in the new netlist {name}")
     for cell in removed:
         print(f"# removed {cell} {base.cells[cell][0]}")
+    used = sorted({edit.split()[3] for edit in edits if edit.startswith("connect ") and not edit.split()[3].startswith("eco_")})
+    for net in used:
+        members = [member for member in tree[tree_root(net)] if member != net]
+        if members:
+            edits.append(f"equivalents {net} {' '.join(sorted(members))}")
+    # A deliberate fault for testing the check: the given connect edit is left out.
+    if drop is not None:
+        connects = [index for index, edit in enumerate(edits) if edit.startswith("connect ")]
+        print(f"# left out on purpose: {edits[connects[drop]]}")
+        del edits[connects[drop]]
     differences = check_edits(base, new, edits)
     print(f"# differences after the edits, on fresh random values {len(differences)}")
     for difference in differences[:50]:

@@ -42,3 +42,65 @@ eco-synth: $(ECO_NETLIST)
 # FUNCTION OF THE PATCHED COPY
 eco-bench: $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff_eco_bench
+
+# The flow's own stages run again on the ECO's folder in a second make, with FLOW_OUT there and the ECO database taken
+# as done. The rules below are read only by the first.
+ifndef ECO_SUBMAKE
+
+BASE_OUT     = $(BUILD_DIR)/flow
+ECO_EDITS    = $(ECO_BUILD)/edits.txt
+ECO_LEF      = $(FLOW_HOME)/platforms/asap7/lef
+ECO_LIBERTY  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_CELLS    = $(ECO_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ECO_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ECO_LEF)/fakeram_256x128.lef \
+               $(foreach family,AO OA INVBUF SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(ECO_LIBERTY)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz))) \
+               $(foreach vt,LVT RVT SLVT,$(ECO_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+ECO_MAKE     = $(MAKE) ECO_SUBMAKE=1 FLOW_OUT=$(ECO_OUT) VIEW_CHECK=$(ECO_BUILD)/view_check -o $(ECO_OUT)/5_3_eco.odb
+
+.PHONY: eco-edits eco-stage eco-final eco-views eco-checks eco-signoff
+
+# EDITS
+# The scan outputs are driven by the chains in the base and tied low in the RTL, as the configuration's [[inserted]] says.
+$(ECO_EDITS): $(BASE_OUT)/6_final.odb $(ECO_NETLIST) $(ECO_DIR)/../netlist_patch.py
+	$(PYTHON) $(ECO_DIR)/../netlist_patch.py --ignore-port 'scan_out*' $(BASE_OUT)/6_final.v $(ECO_NETLIST) $(ECO_CELLS) \
+	  > $@.part || { grep '^# differs' $@.part | head -n 20; exit 1; }
+	mv $@.part $@
+	grep '^# [a-zA-Z ,]* [0-9]*$$' $@
+
+eco-edits: $(ECO_EDITS)
+
+# ECO STAGE
+$(ECO_OUT)/5_3_eco.odb: $(ECO_EDITS) $(ECO_DIR)/eco.tcl $(BASE_OUT)/6_final.odb
+	mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports && cd $(PROJECT_ROOT) && \
+	FLOW_OUT=$(ECO_OUT) ECO_BASE=$(BASE_OUT)/6_final.odb ECO_EDITS=$(ECO_EDITS) PROJECT_ROOT=$(PROJECT_ROOT) \
+	STAGE_LOG=$(ECO_OUT)/logs/eco.log openroad -no_init -threads 8 -exit $(ECO_DIR)/eco.tcl > $(ECO_OUT)/logs/eco.log 2>&1 || \
+	  { tail -n 30 $(ECO_OUT)/logs/eco.log; exit 1; }; \
+	! grep -E 'STA-(0349|0351|0361|0363|0366|0471)\]' $(ECO_OUT)/logs/eco.log
+
+eco-stage: $(ECO_OUT)/5_3_eco.odb
+
+# SWAPS AND FINISH
+# The base's swap stage mends what the ECO's re-route left under the margins, and its finish stage fills, streams and
+# extracts, each on the ECO's folder.
+eco-final: $(ECO_OUT)/5_3_eco.odb
+	$(ECO_MAKE) $(ECO_OUT)/6_final.odb
+
+# VIEWS AND OWN CHECKS ON THE ECO DATABASE
+eco-views: eco-final
+	$(ECO_MAKE) views
+
+eco-checks: eco-final
+	rm -f $(ECO_BUILD)/checks_failed.txt
+	$(ECO_MAKE) backend-checks || echo backend-checks >> $(ECO_BUILD)/checks_failed.txt
+	cd $(PROJECT_ROOT) && tests/scan_shift/run.sh --db $(ECO_OUT)/6_final.odb --out $(ECO_BUILD)/scan_shift || \
+	  echo scan-shift >> $(ECO_BUILD)/checks_failed.txt
+	cd $(PROJECT_ROOT) && tests/xcheck/run.sh --patch $(ECO_DIR)/rtl.patch --out $(ECO_BUILD)/xcheck || \
+	  echo xcheck >> $(ECO_BUILD)/checks_failed.txt
+	$(ECO_MAKE) -j2 view-check || echo view-check >> $(ECO_BUILD)/checks_failed.txt
+	@if [ -s $(ECO_BUILD)/checks_failed.txt ]; then echo "eco-checks: failed:" $$(cat $(ECO_BUILD)/checks_failed.txt); exit 1; fi
+
+# SIGN-OFF OF THE ECO
+eco-signoff: eco-final $(ECO_NETLIST)
+	signoff run $(ECO_CONFIG) -j 10 --record --out $(BUILD_DIR)/signoff_eco
+
+endif

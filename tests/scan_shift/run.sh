@@ -23,6 +23,11 @@ while [ $# -gt 0 ]; do
       case_script=$(realpath "$2")
       shift 2
       ;;
+    --out)
+      [ $# -ge 2 ] || fail "no folder after --out"
+      out=$2
+      shift 2
+      ;;
     *)
       fail "unknown option $1"
       ;;

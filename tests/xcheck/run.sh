@@ -17,6 +17,11 @@ while [ $# -gt 0 ]; do
       patches+=("$(realpath "$2")")
       shift 2
       ;;
+    --out)
+      [ $# -ge 2 ] || fail "no folder after --out"
+      out=$2
+      shift 2
+      ;;
     *)
       fail "unknown option $1"
       ;;

@@ -1,0 +1,612 @@
+set ::clock_tree_built 1
+# Environment: FLOW_OUT (the ECO's folder), ECO_BASE (release 1.1's final database, with its SPEF beside it),
+# ECO_EDITS (written by eco/netlist_patch.py), ECO_OUTPUT (the database written, default FLOW_OUT/5_3_eco.odb).
+set stage_input $::env(ECO_BASE)
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$::env(FLOW_OUT)/5_3_eco.odb"}]
+set flow_dir $::env(PROJECT_ROOT)/flow
+source $flow_dir/load.tcl
+source $flow_dir/stage_report.tcl
+source $flow_dir/skew_plan.tcl
+source $flow_dir/clock_arrival.tcl
+source $flow_dir/parasitics.tcl
+source $flow_dir/eco_procs.tcl
+source $flow_dir/margins.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_routing_layers -signal M2-M7 -clock M4-M7
+read_stage_parasitics [file rootname $stage_input].spef
+stage_report output_range_before
+
+# Netlist names write brackets plainly, the database escapes them.
+proc db_name {name} {
+  return [regsub -all {[][]} $name {\\&}]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "instance $name not found"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list [db_name $name] $name] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "net $name not found"
+}
+
+proc xy {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# BASE STATE
+# Each base cell's master and place, and each signal net's pins, so that changes can be found afterwards
+set base_cells {}
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set base_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set base_pins [$net getName] [net_pins $net]
+  }
+}
+remove_fillers
+
+# EDITS
+# New registers become scan flops of the synthesized drive and flavour. Their clock and scan pins are joined below.
+set new_cells {}
+set registers {}
+set equivalent_nets {}
+set edits [split [string trim [exec cat $::env(ECO_EDITS)]] \n]
+foreach line $edits {
+  if {[string match "#*" $line]} continue
+  set words [regexp -inline -all {\S+} $line]
+  switch [lindex $words 0] {
+    net {
+      odb::dbNet_create $block [lindex $words 1]
+    }
+    cell {
+      set master [$db findMaster [lindex $words 2]]
+      if {$master eq "NULL"} {
+        error "edits: no master [lindex $words 2]"
+      }
+      lappend new_cells [odb::dbInst_create $block $master [lindex $words 1]]
+    }
+    register {
+      if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [lindex $words 2] -> drive flavour]} {
+        error "edits: register [lindex $words 1] of type [lindex $words 2] has no scan twin here"
+      }
+      set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] [db_name [lindex $words 1]]]
+      lappend new_cells $inst
+      lappend registers $inst
+    }
+    connect {
+      lassign [lrange $words 1 3] name pin net_name
+      set inst [find_inst $name]
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "edits: $name has no pin $pin"
+      }
+      $iterm connect [find_net $net_name]
+    }
+    disconnect {
+      [[find_inst [lindex $words 1]] findITerm [lindex $words 2]] disconnect
+    }
+    remove {
+      odb::dbInst_destroy [find_inst [lindex $words 1]]
+    }
+    equivalents {
+      dict set equivalent_nets [db_name [lindex $words 1]] [lmap name [lrange $words 2 end] {find_net $name}]
+    }
+    default {
+      error "edits: line not understood: $line"
+    }
+  }
+}
+puts "output range: [llength $new_cells] cells added, [llength $registers] of them registers"
+
+# FIRST PLACES
+# A new cell with base neighbours (cells it shares a net with) starts at their mean. The others take the mean of their
+# placed new neighbours, spreading out from there. Eight rounds of averaging over all neighbours then let chains of new
+# gates settle between their base ends. Clock nets and nets of over 40 pins give no pull.
+set is_new {}
+foreach inst $new_cells {
+  dict set is_new [$inst getName] 1
+}
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 40} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+set places {}
+set waiting {}
+foreach inst $new_cells {
+  set points {}
+  foreach neighbour [neighbours $inst] {
+    if {![dict exists $is_new [$neighbour getName]]} {
+      lappend points [xy $neighbour]
+    }
+  }
+  if {[llength $points]} {
+    dict set places [$inst getName] [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+  } else {
+    lappend waiting $inst
+  }
+}
+while {[llength $waiting]} {
+  set still {}
+  set placed {}
+  foreach inst $waiting {
+    set points {}
+    foreach neighbour [neighbours $inst] {
+      if {[dict exists $places [$neighbour getName]]} {
+        lappend points [dict get $places [$neighbour getName]]
+      }
+    }
+    if {[llength $points]} {
+      dict set placed [$inst getName] [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+    } else {
+      lappend still $inst
+    }
+  }
+  if {![dict size $placed]} {
+    error "first places: [llength $still] new cells connect to nothing placed"
+  }
+  set places [dict merge $places $placed]
+  set waiting $still
+}
+for {set round 0} {$round < 8} {incr round} {
+  set next {}
+  foreach inst $new_cells {
+    set xs {}
+    set ys {}
+    foreach neighbour [neighbours $inst] {
+      set point [expr {[dict exists $is_new [$neighbour getName]] ? [dict get $places [$neighbour getName]] : [xy $neighbour]}]
+      lappend xs [lindex $point 0]
+      lappend ys [lindex $point 1]
+    }
+    dict set next [$inst getName] [expr {[llength $xs] ? [list [mean $xs] [mean $ys]] : [dict get $places [$inst getName]]}]
+  }
+  set places $next
+}
+foreach inst $new_cells {
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# BUFFER-TREE BRANCHES
+# A new load on a base net that a buffer tree spreads (a reset, say) joins the branch whose driver stands nearest.
+set rejoined 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || ![dict exists $equivalent_nets [$net getName]]} continue
+    lassign [xy $inst] x y
+    set best $net
+    set best_distance ""
+    foreach member [concat [list $net] [dict get $equivalent_nets [$net getName]]] {
+      set driver [$member getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [xy [$driver getInst]] dx dy
+      set distance [expr {hypot($dx - $x, $dy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $member
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr rejoined
+    }
+  }
+}
+puts "output range: $rejoined new loads moved to a nearer branch of their buffer tree"
+
+# LEGAL PLACES
+# Every base cell is locked, so that only new cells move onto free sites.
+proc place_new_cells {} {
+  global base_cells
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+place_new_cells
+
+# CLOCK
+# A new register joins the core_clk leaf of a base register within 25 um that is clocked straight from the register
+# tree (its leaf driven by a buffer, with no clock gate on the way) and outside the offset groups. Of those, the one
+# whose slow-corner arrival lies nearest the common arrival is taken, so that the spread of the tree does not grow.
+update_arrivals
+set common [common_arrival]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set pin_name "[$inst getName]/CLK"
+  if {[offset_group [regsub -all {\\} $pin_name {}] $skew_plan] ne ""} continue
+  if {[catch {sink_arrival $clock_pin} arrival]} continue
+  lappend leaves [list $inst [$clock_pin getNet] $arrival]
+}
+set leaf_report [open $flow_out/reports/output_range_leaves.txt w]
+# Six new sinks at most on one leaf, so that no leaf's delay moves much
+set leaf_loads {}
+puts $leaf_report [format "common core_clk arrival at SS %.1f ps" $common]
+foreach register $registers {
+  lassign [xy $register] x y
+  set best ""
+  foreach reach {25 50 100} {
+    foreach leaf $leaves {
+      lassign $leaf inst net arrival
+      lassign [xy $inst] lx ly
+      if {hypot($lx - $x, $ly - $y) > $reach} continue
+      if {[dict exists $leaf_loads [$net getName]] && [dict get $leaf_loads [$net getName]] >= 6} continue
+      if {$best eq "" || abs($arrival - $common) < abs([lindex $best 2] - $common)} {
+        set best $leaf
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    error "clock: no register tree leaf within 100 um of [$register getName]"
+  }
+  lassign $best inst net arrival
+  [$register findITerm CLK] connect $net
+  dict incr leaf_loads [$net getName]
+  puts $leaf_report [format "%s %s %.1f ps (beside %s)" [$register getName] [$net getName] $arrival [$inst getName]]
+}
+close $leaf_report
+
+# SCAN
+# Each group of new registers goes into a core_clk chain ahead of the base register nearest the group's centre that is
+# outside the offset groups and whose scan input comes from another register's chain, nearest first.
+proc group_of {name} {
+  return [regsub {\.[^.]*$} [regsub -all {\\} $name {}] {}]
+}
+set groups {}
+foreach register $registers {
+  dict lappend groups [group_of [$register getName]] $register
+}
+dict for {group members} $groups {
+  set cx [mean [lmap member $members {lindex [xy $member] 0}]]
+  set cy [mean [lmap member $members {lindex [xy $member] 1}]]
+  set best ""
+  foreach leaf $leaves {
+    set inst [lindex $leaf 0]
+    set scan_in [$inst findITerm SI]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
+    set source [[$scan_in getNet] getFirstOutput]
+    if {$source eq "NULL"} continue
+    if {![[[$source getInst] getMaster] isSequential] && ![string match {HB*} [[[$source getInst] getMaster] getName]] &&
+        ![string match {BUF*} [[[$source getInst] getMaster] getName]]} continue
+    lassign [xy $inst] x y
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no chain link near group $group"
+  }
+  set next [lindex $best 0]
+  set scan_net [[$next findITerm SI] getNet]
+  set enable [[$next findITerm SE] getNet]
+  lassign [xy [[$scan_net getFirstOutput] getInst]] px py
+  set order {}
+  set left $members
+  while {[llength $left]} {
+    set nearest [lindex [lsort -real -index 1 [lmap member $left {
+      lassign [xy $member] mx my
+      list $member [expr {hypot($mx - $px, $my - $py)}]}]] 0 0]
+    lappend order $nearest
+    lassign [xy $nearest] px py
+    set left [lsearch -all -inline -not -exact $left $nearest]
+  }
+  [$next findITerm SI] disconnect
+  set index 0
+  foreach member $order {
+    [$member findITerm SI] connect $scan_net
+    [$member findITerm SE] connect $enable
+    set scan_net [odb::dbNet_create $block eco_scan_[string map {. _} $group]_$index]
+    [$member findITerm QN] connect $scan_net
+    incr index
+  }
+  [$next findITerm SI] connect $scan_net
+  puts "scan: [llength $order] registers of $group ahead of [$next getName]"
+}
+foreach register $registers {
+  foreach pin {CLK SE SI D QN} {
+    if {[[$register findITerm $pin] getNet] eq "NULL"} {
+      error "register [$register getName]: $pin unconnected"
+    }
+  }
+}
+
+# REPAIR OF THE NEW LOGIC
+# Base cells and nets are left as they are: only new cells are sized and only new nets buffered, on placement estimates.
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $new_cells {
+  unset_dont_touch [get_cells [regsub -all {\\} [$inst getName] {}]]
+}
+foreach net [$block getNets] {
+  if {![dict exists $base_pins [$net getName]]} {
+    unset_dont_touch [get_nets [regsub -all {\\} [$net getName] {}]]
+  }
+}
+estimate_parasitics -placement
+
+# repair_design stops on the base's untouchable loads (RSZ-3006), so slew and capacitance on the new nets are mended
+# here: a new driver takes the next drive of its type, and a base driver that the new loads overload gets a buffer in
+# front of those loads alone. Three rounds, each read from the timer's list of violators.
+proc slew_violators {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc next_drive {master} {
+  global db
+  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> kind drive suffix flavour]} {
+    return NULL
+  }
+  foreach larger {2 3 4 5 6 8 10 12 16} {
+    if {$larger <= $drive} continue
+    foreach candidate [list ${kind}x${larger}_ASAP7_75t_$flavour ${kind}x${larger}f_ASAP7_75t_$flavour] {
+      set found [$db findMaster $candidate]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+set buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set violators [slew_violators]
+  puts "slew and capacitance: [llength $violators] pins over their limits, round $round"
+  if {![llength $violators]} break
+  set nets {}
+  foreach pin_name $violators {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  dict for {name net} $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $is_new [$inst getName]]} {
+      set larger [next_drive [$inst getMaster]]
+      if {$larger ne "NULL"} {
+        $inst swapMaster $larger
+        puts "slew: [$inst getName] to [$larger getName]"
+      }
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [dict exists $is_new [[$iterm getInst] getName]]} {
+        lappend loads "[regsub -all {\\} [[$iterm getInst] getName] {}]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {![llength $loads]} continue
+    unset_dont_touch [get_nets [regsub -all {\\} $name {}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [regsub -all {\\} $name {}] -load_pins $loads \
+      -buffer_name eco_buffer_$buffers -net_name eco_buffer_${buffers}_net
+    dict set is_new eco_buffer_$buffers 1
+    puts "slew: eco_buffer_$buffers ahead of [llength $loads] new loads of $name"
+    incr buffers
+  }
+  estimate_parasitics -placement
+}
+if {[catch {repair_timing -setup -setup_margin [expr {$setup_margin + 1.0}] -repair_tns 100 -skip_buffer_removal} message]} {
+  puts "setup repair of the new logic stopped: $message; the swap stage mends what is left"
+}
+# The repair names its cells after itself: they take the ECO's prefix, as every added cell does.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]] && ![dict exists $is_new [$inst getName]]} {
+    set name eco_repair_$renamed
+    $inst rename $name
+    dict set is_new $name 1
+    incr renamed
+  }
+}
+puts "setup repair: $renamed cells added"
+place_new_cells
+
+# HOLD
+# A delay cell goes at each register input under the hold margin at FF, with 4 ps to spare, on paths through new cells
+# or new nets only: HB1 first, then the next size while hold misses and setup keeps its margin. As in the base's ECO
+# stage, the cell stands at the pin, so that no other path from the same driver is slowed.
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+estimate_parasitics -placement
+update_arrivals
+proc touches_new {path} {
+  global is_new
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && [dict exists $is_new [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set hold_goal [expr {$hold_margin + 4.0}]
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $hold_goal] {
+  if {[touches_new $path]} {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+}
+set fixes 0
+foreach pin_name $endpoints {
+  if {[llength [get_pins -quiet $pin_name]] == 0} continue
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $pin_name] \
+    -buffer_name eco_hold_$fixes -net_name eco_hold_${fixes}_net -location [iterm_xy $iterm]
+  set cell [[[$iterm getNet] getFirstOutput] getInst]
+  dict set is_new [$cell getName] 1
+  update_arrivals
+  set kept HB1xp67
+  foreach size {HB2xp67 HB3xp67 HB4xp67} {
+    if {[get_property [get_pins $pin_name] slack_min] >= $hold_goal} break
+    $cell swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+    update_arrivals
+    if {[get_property [get_pins $pin_name] slack_max] < $setup_margin} {
+      $cell swapMaster [$db findMaster ${kept}_ASAP7_75t_L]
+      update_arrivals
+      break
+    }
+    set kept $size
+  }
+  puts [format "hold fix: %s behind %s (%s), hold %.1f ps, setup %.1f ps" $pin_name [$cell getName] $kept \
+          [get_property [get_pins $pin_name] slack_min] [get_property [get_pins $pin_name] slack_max]]
+  incr fixes
+}
+puts "hold fix: $fixes delay cells inserted"
+place_new_cells
+
+# CHANGES
+# No base cell may move or go. New cells are named eco_* by the edits, the repair and the hold fix, or keep the
+# synthesized register names.
+set added 0
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    if {![string match eco_* $name] && [lsearch -exact $registers $inst] < 0} {
+      error "new cell $name is not named eco_*, nor a new register"
+    }
+    incr added
+  } elseif {[lindex [dict get $base_cells $name] 1] ne [$inst getLocation]} {
+    lappend moved $name
+  }
+}
+set removed [expr {[dict size $base_cells] - ([llength [$block getInsts]] - $added)}]
+if {[llength $moved] || $removed} {
+  error "[llength $moved] base cells moved ([lrange $moved 0 4]) and $removed removed"
+}
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+puts "output range: $added cells added, no base cell moved or removed, [llength $touched] nets with changed pins"
+
+# ROUTING
+# Only nets whose pins changed lose their wires, and the rest keep theirs.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.50
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_iterations 100 -congestion_report_file $flow_out/reports/congestion_output_range.rpt -verbose
+set removed_wires 0
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed_wires
+  }
+}
+puts "output range: wires of $removed_wires nets removed, [llength $touched] nets to route"
+
+# Should the router find a pin without an access point, the nets of that pin's cell lose their wires and it runs again.
+# The pin is read from this session's log (STAGE_LOG), since the error carries only its number.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $flow_out/reports/output_range_drc.rpt -verbose 1} message]} break
+  set pin ""
+  if {[info exists ::env(STAGE_LOG)] && [file readable $::env(STAGE_LOG)]} {
+    foreach {line found} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} \
+                            [exec cat $::env(STAGE_LOG)]] {
+      set pin $found
+    }
+  }
+  if {$attempt >= 6 || $pin eq "" || [string first / $pin] < 0} {
+    error "detailed route failed: $message"
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "detailed route failed on $pin, whose cell is not found"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "output range: no access point at $pin, wires of [$inst getName] removed, route $attempt repeated"
+}
+set open_nets [unrouted_nets]
+if {[llength $open_nets]} {
+  error "[llength $open_nets] nets left unrouted: [lrange $open_nets 0 9]"
+}
+set violations [regexp -all -line {^\s*violation type:} [exec cat $flow_out/reports/output_range_drc.rpt]]
+write_db $eco_output.part
+
+# REPORTS
+annotate_parasitics [file rootname $eco_output].spef
+stage_report eco
+set report [open $flow_out/reports/eco.txt a]
+puts $report "cells_added $added"
+puts $report "nets_changed [llength $touched]"
+puts $report "hold_cells $fixes"
+puts $report "router_violations $violations"
+close $report
+set stage_name eco
+source $flow_dir/timing_report.tcl
+report_checks -path_delay max -corner slow -through [get_pins eco_*/*] -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/new_logic_paths.txt
+report_checks -path_delay min -corner fast -through [get_pins eco_*/*] -group_path_count 5 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/new_logic_hold.txt
+file rename -force $eco_output.part $eco_output
