@@ -48,11 +48,24 @@ SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
 .PHONY: signoff-command signoff-scripts
 
+# The release 1.2 ECO (eco/output_range/eco.mk) is built on the base's final database beside the base's sign-off, and
+# signed off with its own configuration once its final database is written.
 signoff: $(FLOW_OUT)/6_final.odb
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j2 signoff-command signoff-scripts
+	$(MAKE) -j3 signoff-command signoff-scripts eco-build
 	$(MAKE) check-margins || echo check-margins >> $(SIGNOFF_FAILED)
+	$(MAKE) -j2 eco-signoff eco-scripts
+	$(MAKE) check-margins MARGINS_REPORT=$(BUILD_DIR)/signoff_eco/report.json || echo eco-check-margins >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+
+.PHONY: eco-build eco-scripts
+
+eco-build: $(FLOW_OUT)/6_final.odb
+	$(MAKE) eco-final || echo eco-final >> $(SIGNOFF_FAILED)
+
+eco-scripts:
+	$(MAKE) eco-views || echo eco-views >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
 
 # The command takes 10 cores, and our own scripts run beside it on at most 4.
 signoff-command: $(FLOW_OUT)/6_final.odb

@@ -95,8 +95,9 @@ First review
        path misses by 8 to 38 ps.
      - The two macros of each wall are mirrored about their junction, so the read-data groups meet at mid-height with the
        predictor there.
-     - floorplan check script (macro orientation) and placed timing of the line-buffer path. Routed, the line-buffer read
-       data to the reconstruction has 14.9 ps of slack at SS in sign-off (signoff-8 on make-2)
+     - floorplan check script (macro orientation) and placed timing of the line-buffer path. Routed, the worst prediction
+       register whose worst path starts at a line-buffer read has 29.7 ps of slack at SS in sign-off
+       (``u_engine0.u_reconstruction.prediction[6][5]`` from LB0A, make-4's sign-off run, release 1.1)
    * - R11
      - medium
      - The rate-buffer pair and its decoders draw about 2 W/mm2, which gives 3.2 to 4.1% static drop against the 3% limit.

@@ -227,7 +227,9 @@ capacitance is left to the parent, which times its own driver, and the rest of w
 its first load stays in the arc. This rest is the resistance of the port wire, which a lumped capacitance cannot show,
 and it was large on release 1.0's long scan input wires: there ``scan_in[0]`` at FF took 23.8 ps from the pin to its
 first load, of which the driver into the lumped 16.5 fF took 11.9 ps (make-2). In release 1.1 every chain starts within
-50 um of its pin on the placed database, except the APB chain (163 um, make-4). The early library gives each input the
+50 um of its pin on the placed database, except the APB chain (163 um, make-4), and on make-4's final database
+``scan_in[0]`` at FF takes 1.4 ps from the pin to its first load, a delay cell beside the pin, all of it the driver into
+the net's 1.5 fF (shift mode, read with sign-off's FF parasitics in a session of our own). The early library gives each input the
 capacitance of its net with the cells' low pin capacitance and the late library the high one, as the flat block loads its
 drivers. A clock-to-output
 table gives the flat figure when the parent loads the pin with the SDC's 10 fF, and it follows the output cell's own

@@ -537,7 +537,12 @@ The macros are placed from the data flow:
   through the other. After the tree, the chain starts at the register nearest its ``scan_in`` pin among those clocked no
   later at FF than the mean. On release 1.0, whose chains were slices of one band order, chain 0 started 253 um from its pin
   on a leaf 60 ps late, and a rebuild missed hold there by 0.26 ps (run rebuild-1). The APB chain starts and ends about
-  165 um from its pins, because the APB registers sit in the north-east corner.
+  165 um from its pins, because the APB registers sit in the north-east corner: on make-4 the nearest ``apb_clk`` scan
+  flop stands 161 um from ``scan_in[7]``. The floorplan check therefore accepts a chain end within 60 um of its pin, or
+  within 1.25 times the distance from the pin to the nearest scan flop of the chain's clock where none stands closer, and
+  the APB chain's 163 um start passes by that rule. Its first link is the slowest clock's, and sign-off reads 28.3 ps of
+  hold there at FF in shift (make-4). Moving the APB registers next to the scan pins would take the bus registers away
+  from the APB pins on the north edge, so they stay where they are.
 
 Power grid and IR drop
 ----------------------
@@ -784,8 +789,10 @@ Finding the change
 
 ``eco/netlist_patch.py`` compares the base's final netlist with the synthesized copy. A second synthesis maps unchanged logic
 differently, so the two netlists are matched by function, not by name: registers, clock gates, macros, ports and ties keep
-their names and are simulated on the same random values (16,384 patterns), and a net whose values match a base net is taken
-from the base. A register input whose values differ, or that depends on a new register, is patched in one of three ways, in
+their names and are simulated on the same random values (16,384 patterns, a third drawn evenly, a third mostly 0 and a
+third mostly 1, so that a ten-bit address decode is hit in about one pattern in 190), and a net whose values match a base
+net is taken from the base. A value that is 1, or 0, in fewer than 256 patterns is never matched, because two different
+functions can agree on every pattern only where a condition is rare, and its logic is copied instead. A register input whose values differ, or that depends on a new register, is patched in one of three ways, in
 this order:
 
 - the new function only adds ones to the old one (the read path, since ``0x028`` read 0): an OR gate at the register input,
@@ -806,12 +813,17 @@ edits follow from any rebuild of the base.
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Fill is removed, every base cell is locked, and each new cell starts at the mean of the base pins it connects to
-  (cells that connect only to new cells take the mean of their new neighbours). Detailed placement then puts the new
-  cells on free sites, and no base cell moves. Fill is placed again at the finish.
-- Each new register hangs on the ``core_clk`` leaf net of the nearest base register that is clocked straight from the
-  register tree (not behind a clock gate and not in an offset group). No clock buffer is added. The leaves and their
-  arrivals are listed in the stage's report.
+- Fill is removed and every base cell is locked. A new register starts among the base registers of its module, and a new
+  gate at the mean of what it drives (base cells, and new registers, reached through other new gates), so the clamp
+  stands beside its lane and the read path beside the register file. Detailed placement then puts the new cells on free
+  sites, and no base cell moves. Fill is placed again at the finish.
+- A new load on a base net that a buffer tree spreads (the core reset, say) joins the branch whose driver stands nearest.
+- A new net with loads more than 60 um from its driver (each range register feeds both lanes) gets a buffer for each
+  60 um square of far loads, placed among them.
+- Each new register hangs on a ``core_clk`` leaf net of a base register within 25 um that is clocked straight from the
+  register tree (not behind a clock gate and not in an offset group): of those, the leaf whose SS arrival lies nearest the
+  common arrival, with at most six new sinks on one leaf. No clock buffer is added. The leaves and their arrivals are
+  listed in the stage's report.
 - The new registers are scan flops (SDFH of the synthesized drive and flavour). Each group (the register file's 20 and
   each lane's 21) is stitched, nearest first, into the core-clock chain at the link between two base registers closest to
   the group, with the shift enable of that link. The scan shift simulation runs through every chain.
@@ -821,8 +833,10 @@ Routing and repair
 
 Global routing runs on the whole design, and only the nets whose pins changed lose their wires before detailed routing, so
 the rest keep their routes. Should the router find a pin without an access point, the nets of that cell lose their wires
-and the route repeats, as in the base's ECO stage. Repair on the new nets comes first (slew, capacitance, setup), then
-delay cells at register inputs under the hold margin at FF, then the base's swap stage (threshold-voltage swaps on the
+and the route repeats, as in the base's ECO stage. Repair comes first and touches only new cells and nets: a new driver
+over its slew or capacitance limit takes the next drive, and a base driver that the new loads overload gets a buffer ahead
+of those loads alone (``repair_design`` stops on the untouchable base loads). Then come setup repair of the new logic and
+delay cells at register inputs under the hold margin at FF on paths through new cells, then the base's swap stage (threshold-voltage swaps on the
 routed wires, judged in one-corner sessions) and its finish stage (fill, GDS, SPEF) on the ECO's own folder
 (``build/eco/output_range/flow``). The hand-off views, the view check, the scan shift simulation and our own clock and area
 scripts then run on the ECO database.

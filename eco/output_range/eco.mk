@@ -86,10 +86,10 @@ eco-final: $(ECO_OUT)/5_3_eco.odb
 	$(ECO_MAKE) $(ECO_OUT)/6_final.odb
 
 # VIEWS AND OWN CHECKS ON THE ECO DATABASE
-eco-views: eco-final
+eco-views:
 	$(ECO_MAKE) views
 
-eco-checks: eco-final
+eco-checks:
 	rm -f $(ECO_BUILD)/checks_failed.txt
 	$(ECO_MAKE) backend-checks || echo backend-checks >> $(ECO_BUILD)/checks_failed.txt
 	cd $(PROJECT_ROOT) && tests/scan_shift/run.sh --db $(ECO_OUT)/6_final.odb --out $(ECO_BUILD)/scan_shift || \
@@ -100,7 +100,8 @@ eco-checks: eco-final
 	@if [ -s $(ECO_BUILD)/checks_failed.txt ]; then echo "eco-checks: failed:" $$(cat $(ECO_BUILD)/checks_failed.txt); exit 1; fi
 
 # SIGN-OFF OF THE ECO
-eco-signoff: eco-final $(ECO_NETLIST)
-	signoff run $(ECO_CONFIG) -j 10 --record --out $(BUILD_DIR)/signoff_eco
+eco-signoff: $(ECO_NETLIST)
+	test -f $(ECO_OUT)/6_final.odb || { echo "eco-signoff: no ECO database"; exit 1; }
+	signoff run $(ECO_CONFIG) -j 10 --record --out $(BUILD_DIR)/signoff_eco || echo eco-signoff >> $(SIGNOFF_FAILED)
 
 endif

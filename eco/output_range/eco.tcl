@@ -52,6 +52,7 @@ proc xy {inst} {
 # Each base cell's master and place, and each signal net's pins, so that changes can be found afterwards
 set base_cells {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 proc net_pins {net} {
@@ -126,76 +127,75 @@ foreach line $edits {
 puts "output range: [llength $new_cells] cells added, [llength $registers] of them registers"
 
 # FIRST PLACES
-# A new cell with base neighbours (cells it shares a net with) starts at their mean. The others take the mean of their
-# placed new neighbours, spreading out from there. Eight rounds of averaging over all neighbours then let chains of new
-# gates settle between their base ends. Clock nets and nets of over 40 pins give no pull.
+# A new register starts among the base registers of its module (the lane's output registers, say). A new gate starts
+# at the mean of what it drives: the base cells, and the new registers, that its outputs reach through other new gates.
+# So the clamp stands beside its lane and the read path beside the register file. Detailed placement then spreads them
+# onto free sites.
 set is_new {}
 foreach inst $new_cells {
   dict set is_new [$inst getName] 1
 }
-proc neighbours {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 40} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        lappend found [$other getInst]
-      }
-    }
-  }
-  return $found
+proc group_of {name} {
+  return [regsub {\.[^.]*$} [regsub -all {\\} $name {}] {}]
+}
+set module_points {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  dict lappend module_points [group_of [$inst getName]] [xy $inst]
 }
 set places {}
-set waiting {}
-foreach inst $new_cells {
-  set points {}
-  foreach neighbour [neighbours $inst] {
-    if {![dict exists $is_new [$neighbour getName]]} {
-      lappend points [xy $neighbour]
-    }
+foreach register $registers {
+  set group [group_of [$register getName]]
+  if {![dict exists $module_points $group]} {
+    error "first places: no base register of [$register getName]'s module $group"
   }
-  if {[llength $points]} {
-    dict set places [$inst getName] [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
-  } else {
-    lappend waiting $inst
-  }
+  set points [dict get $module_points $group]
+  dict set places [$register getName] [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
 }
-while {[llength $waiting]} {
-  set still {}
-  set placed {}
-  foreach inst $waiting {
-    set points {}
-    foreach neighbour [neighbours $inst] {
-      if {[dict exists $places [$neighbour getName]]} {
-        lappend points [dict get $places [$neighbour getName]]
+proc reached {inst} {
+  global is_new registers
+  set points {}
+  set seen [list $inst]
+  set front [list $inst]
+  for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          set other [$load getInst]
+          if {[lsearch -exact $seen $other] >= 0} continue
+          lappend seen $other
+          if {![dict exists $is_new [$other getName]]} {
+            lappend points [xy $other]
+          } elseif {[lsearch -exact $registers $other] >= 0} {
+            lappend points [list register $other]
+          } else {
+            lappend next $other
+          }
+        }
       }
     }
-    if {[llength $points]} {
-      dict set placed [$inst getName] [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
-    } else {
-      lappend still $inst
-    }
+    set front $next
   }
-  if {![dict size $placed]} {
-    error "first places: [llength $still] new cells connect to nothing placed"
-  }
-  set places [dict merge $places $placed]
-  set waiting $still
+  return $points
 }
-for {set round 0} {$round < 8} {incr round} {
-  set next {}
-  foreach inst $new_cells {
-    set xs {}
-    set ys {}
-    foreach neighbour [neighbours $inst] {
-      set point [expr {[dict exists $is_new [$neighbour getName]] ? [dict get $places [$neighbour getName]] : [xy $neighbour]}]
-      lappend xs [lindex $point 0]
-      lappend ys [lindex $point 1]
+foreach inst $new_cells {
+  if {[lsearch -exact $registers $inst] >= 0} continue
+  set xs {}
+  set ys {}
+  foreach point [reached $inst] {
+    if {[lindex $point 0] eq "register"} {
+      set point [dict get $places [[lindex $point 1] getName]]
     }
-    dict set next [$inst getName] [expr {[llength $xs] ? [list [mean $xs] [mean $ys]] : [dict get $places [$inst getName]]}]
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
   }
-  set places $next
+  if {![llength $xs]} {
+    error "first places: [$inst getName] drives nothing"
+  }
+  dict set places [$inst getName] [list [mean $xs] [mean $ys]]
 }
 foreach inst $new_cells {
   lassign [dict get $places [$inst getName]] x y
@@ -301,9 +301,6 @@ close $leaf_report
 # SCAN
 # Each group of new registers goes into a core_clk chain ahead of the base register nearest the group's centre that is
 # outside the offset groups and whose scan input comes from another register's chain, nearest first.
-proc group_of {name} {
-  return [regsub {\.[^.]*$} [regsub -all {\\} $name {}] {}]
-}
 set groups {}
 foreach register $registers {
   dict lappend groups [group_of [$register getName]] $register
@@ -377,6 +374,36 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
+# FAR LOADS
+# A new net whose loads stand far from its driver (the range registers feed both lanes) gets a buffer for each group of
+# far loads, placed among them: loads more than 60 um from the driver, grouped in squares of 60 um.
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [dict exists $base_pins [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [xy [$driver getInst]] dx dy
+  set squares {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [xy [$iterm getInst]] lx ly
+    if {hypot($lx - $dx, $ly - $dy) <= 60.0} continue
+    dict lappend squares "[expr {int($lx / 60)}] [expr {int($ly / 60)}]" $iterm
+  }
+  dict for {square iterms} $squares {
+    set cx [mean [lmap iterm $iterms {lindex [xy [$iterm getInst]] 0}]]
+    set cy [mean [lmap iterm $iterms {lindex [xy [$iterm getInst]] 1}]]
+    set name eco_far_$far_buffers
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [regsub -all {\\} [$net getName] {}] \
+      -load_pins [lmap iterm $iterms {string cat [regsub -all {\\} [[$iterm getInst] getName] {}] / [[$iterm getMTerm] getName]}] \
+      -buffer_name $name -net_name ${name}_net -location [list $cx $cy]
+    dict set is_new $name 1
+    incr far_buffers
+  }
+}
+puts "far loads: $far_buffers buffers"
+estimate_parasitics -placement
+
 # repair_design stops on the base's untouchable loads (RSZ-3006), so slew and capacitance on the new nets are mended
 # here: a new driver takes the next drive of its type, and a base driver that the new loads overload gets a buffer in
 # front of those loads alone. Three rounds, each read from the timer's list of violators.
@@ -410,13 +437,23 @@ set buffers 0
 for {set round 0} {$round < 3} {incr round} {
   set violators [slew_violators]
   puts "slew and capacitance: [llength $violators] pins over their limits, round $round"
-  if {![llength $violators]} break
   set nets {}
   foreach pin_name $violators {
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    set net [$iterm getNet]
+    set touches 0
+    foreach other [$net getITerms] {
+      if {[dict exists $is_new [[$other getInst] getName]]} {
+        set touches 1
+      }
+    }
+    if {$touches} {
+      dict set nets [$net getName] $net
+    }
   }
+  puts "slew and capacitance: [dict size $nets] of their nets hold new cells"
+  if {![dict size $nets]} break
   dict for {name net} $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
