@@ -48,13 +48,15 @@ SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
 .PHONY: signoff-command signoff-scripts
 
-# The release 1.2 ECO (eco/output_range/eco.mk) is built on the base's final database beside the base's sign-off, and
-# signed off with its own configuration once its final database is written.
+# The release 1.2 ECO (eco/output_range/eco.mk) is built first on the base's final database, alone, because its detailed
+# route takes about 25 GB and a second one beside it ran out of memory on a 48 GB machine. The two sign-off runs then
+# go side by side, and our own scripts on both databases after them.
 signoff: $(FLOW_OUT)/6_final.odb
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) -j3 signoff-command signoff-scripts eco-build
+	$(MAKE) eco-build
+	$(MAKE) -j2 signoff-command eco-signoff
+	$(MAKE) -j2 signoff-scripts eco-scripts
 	$(MAKE) check-margins || echo check-margins >> $(SIGNOFF_FAILED)
-	$(MAKE) -j2 eco-signoff eco-scripts
 	$(MAKE) check-margins MARGINS_REPORT=$(BUILD_DIR)/signoff_eco/report.json || echo eco-check-margins >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 

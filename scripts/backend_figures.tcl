@@ -52,7 +52,7 @@ foreach clock {core_clk link_clk fm_clk apb_clk} {
 close $out
 
 # CELLS
-# Hold buffers are the resizer's, named hold* by it.
+# Hold buffers are the resizer's, named hold* by it, and the release 1.2 ECO's delay cells, named eco_hold*.
 set out [open $figures/cells.csv w]
 puts $out "instance,master,area_um2,role"
 set cell_area 0.0
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     set role tap
     set tap_area [expr {$tap_area + $area}]
   } else {
-    set role [expr {[string match {hold*} [$inst getName]] ? "hold" : "logic"}]
+    set role [expr {[string match {hold*} [$inst getName]] || [string match {eco_hold*} [$inst getName]] ? "hold" : "logic"}]
     set cell_area [expr {$cell_area + $area}]
   }
   puts $out [format "%s,%s,%.5f,%s" [$inst getName] [$master getName] $area $role]
@@ -107,7 +107,7 @@ proc hold_endpoints {net depth} {
 set out [open $figures/hold_cells.csv w]
 puts $out "instance,master,endpoints"
 foreach inst [$block getInsts] {
-  if {![string match {hold*} [$inst getName]]} continue
+  if {![string match {hold*} [$inst getName]] && ![string match {eco_hold*} [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   set classes [expr {$net eq "NULL" ? "none" : [join [lsort -unique [hold_endpoints $net 0]] +]}]
   puts $out [format "%s,%s,%s" [$inst getName] [[$inst getMaster] getName] $classes]
