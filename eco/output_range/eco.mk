@@ -57,7 +57,7 @@ ECO_CELLS    = $(ECO_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ECO_LEF
                $(foreach vt,LVT RVT SLVT,$(ECO_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 ECO_MAKE     = $(MAKE) ECO_SUBMAKE=1 FLOW_OUT=$(ECO_OUT) VIEW_CHECK=$(ECO_BUILD)/view_check -o $(ECO_OUT)/5_3_eco.odb
 
-.PHONY: eco-edits eco-stage eco-final eco-views eco-checks eco-signoff
+.PHONY: eco-edits eco-stage eco-final eco-views eco-checks eco-signoff eco-picture
 
 # EDITS
 # The scan outputs are driven by the chains in the base and tied low in the RTL, as the configuration's [[inserted]] says.
@@ -98,6 +98,9 @@ eco-checks:
 	  echo xcheck >> $(ECO_BUILD)/checks_failed.txt
 	$(ECO_MAKE) -j2 view-check || echo view-check >> $(ECO_BUILD)/checks_failed.txt
 	@if [ -s $(ECO_BUILD)/checks_failed.txt ]; then echo "eco-checks: failed:" $$(cat $(ECO_BUILD)/checks_failed.txt); exit 1; fi
+
+eco-picture:
+	$(ECO_MAKE) picture
 
 # SIGN-OFF OF THE ECO
 eco-signoff: $(ECO_NETLIST)
