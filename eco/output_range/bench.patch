@@ -1,6 +1,6 @@
-diff -ru a/tb/fonyod_dsc_tb.sv b/tb/fonyod_dsc_tb.sv
---- a/tb/fonyod_dsc_tb.sv	2026-12-22 22:11:12.756655285 +0000
-+++ b/tb/fonyod_dsc_tb.sv	2026-12-22 22:25:59.150216318 +0000
+diff -ruN a/tb/fonyod_dsc_tb.sv b/tb/fonyod_dsc_tb.sv
+--- a/tb/fonyod_dsc_tb.sv	2026-12-23 01:43:13.080993401 +0000
++++ b/tb/fonyod_dsc_tb.sv	2026-12-23 01:43:16.674984331 +0000
 @@ -16,11 +16,13 @@
    localparam logic [11:0] CHUNK_WORDS = 12'h018;
    localparam logic [11:0] RC_TARGET = 12'h020;
@@ -115,10 +115,10 @@ diff -ru a/tb/fonyod_dsc_tb.sv b/tb/fonyod_dsc_tb.sv
 +
 +    run_limit_ns = 40000.0;
 +    power_on(1'b1);
-+    load_case("output_range");
++    load_case("release_1_2/output_range");
 +    ranges_memory[0] = '0;
-+    $readmemh("tests/cases/output_range/ranges.hex", ranges_memory);
-+    if (int'(ranges_memory[0]) != case_frames) fail("case output_range: ranges.hex does not cover every frame");
++    $readmemh("tests/cases/release_1_2/output_range/ranges.hex", ranges_memory);
++    if (int'(ranges_memory[0]) != case_frames) fail("case release_1_2/output_range: ranges.hex does not cover every frame");
 +
 +    // Reset range, narrow range, LOW above HIGH
 +    apb_expect(OUTPUT_RANGE, RANGE_RESET);
@@ -206,8 +206,8 @@ diff -ru a/tb/fonyod_dsc_tb.sv b/tb/fonyod_dsc_tb.sv
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
      if (lanes_pending() != 0) fail("frames still expected at the end of the run");
---- a/design.json	2026-12-22 22:11:12.759907827 +0000
-+++ b/design.json	2026-12-22 22:16:03.557965213 +0000
+--- a/design.json	2026-12-23 01:43:13.081980369 +0000
++++ b/design.json	2026-12-23 01:43:13.096457841 +0000
 @@ -94,7 +94,8 @@
        "+test=core_reset",
        "+test=apb",

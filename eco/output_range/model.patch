@@ -1,6 +1,6 @@
-diff -ru a/model/codec.py b/model/codec.py
---- a/model/codec.py	2026-12-22 22:11:12.756315479 +0000
-+++ b/model/codec.py	2026-12-22 22:11:19.134831966 +0000
+diff -ruN a/model/codec.py b/model/codec.py
+--- a/model/codec.py	2026-12-23 01:43:13.081632187 +0000
++++ b/model/codec.py	2026-12-23 01:43:13.094212917 +0000
 @@ -198,3 +198,20 @@
  
  def pack_pixel(c0, c1, c2):
@@ -22,9 +22,9 @@ diff -ru a/model/codec.py b/model/codec.py
 +    high = (output_range >> 16) & 0x3FF
 +    components = [min(max((pixel >> (10 * c)) & 0x3FF, low), high) for c in range(3)]
 +    return pack_pixel(*components)
-diff -ru a/model/decoder.py b/model/decoder.py
---- a/model/decoder.py	2026-12-22 22:11:12.756383817 +0000
-+++ b/model/decoder.py	2026-12-22 22:11:19.135084518 +0000
+diff -ruN a/model/decoder.py b/model/decoder.py
+--- a/model/decoder.py	2026-12-23 01:43:13.081724500 +0000
++++ b/model/decoder.py	2026-12-23 01:43:13.094390950 +0000
 @@ -1,7 +1,8 @@
  from dataclasses import dataclass, field
  
@@ -73,9 +73,9 @@ diff -ru a/model/decoder.py b/model/decoder.py
      for index, frame in enumerate(frames):
          bounded = index + 1 < len(frames)
          try:
-diff -ru a/model/selftest.py b/model/selftest.py
---- a/model/selftest.py	2026-12-22 22:11:12.756490828 +0000
-+++ b/model/selftest.py	2026-12-22 22:14:50.165696131 +0000
+diff -ruN a/model/selftest.py b/model/selftest.py
+--- a/model/selftest.py	2026-12-23 01:43:13.081864663 +0000
++++ b/model/selftest.py	2026-12-23 01:43:16.671964235 +0000
 @@ -2,7 +2,8 @@
  import sys
  from pathlib import Path
@@ -143,7 +143,15 @@ diff -ru a/model/selftest.py b/model/selftest.py
  # CASE FILES
  
  def read_hex(path):
-@@ -143,7 +194,11 @@
+@@ -136,14 +187,18 @@
+ 
+ def test_case_files():
+     cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
+-    for folder in sorted(p for p in cases.glob("*") if (p / "stream.hex").exists()):
++    for folder in sorted(p for p in cases.glob("**/*") if (p / "stream.hex").exists()):
+         settings = Settings()
+         writes = read_hex(folder / "settings.hex")
+         for i in range(writes[0]):
              settings.write(writes[1 + 2 * i], writes[2 + 2 * i])
          words = read_hex(folder / "stream.hex")
          stream = [(word >> 128, word & ((1 << 128) - 1)) for word in words[1:1 + words[0]]]
@@ -156,6 +164,15 @@ diff -ru a/model/selftest.py b/model/selftest.py
          ok = len(words) == words[0] + 1 and not decoded.stalled
          for lane in range(2):
              pixels = read_hex(folder / f"lane{lane}.hex")
+@@ -151,7 +206,7 @@
+             ok &= pixels[0] == len(pixels) - 1
+         status = read_hex(folder / "status.hex")
+         ok &= status[0] == decoded.status()
+-        check(f"case files {folder.name}", ok)
++        check(f"case files {folder.relative_to(cases)}", ok)
+ 
+ 
+ def main():
 @@ -161,6 +216,7 @@
      test_round_trip()
      test_lossless()
@@ -164,8 +181,9 @@ diff -ru a/model/selftest.py b/model/selftest.py
      test_case_files()
      print(f"{len(failures)} failures")
      return 1 if failures else 0
---- a/tests/gen_cases.py	2026-12-22 22:11:12.762249962 +0000
-+++ b/tests/gen_cases.py	2026-12-22 22:25:59.149381285 +0000
+diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
+--- a/tests/gen_cases.py	2026-12-23 01:43:13.086459748 +0000
++++ b/tests/gen_cases.py	2026-12-23 01:43:16.661532600 +0000
 @@ -5,7 +5,7 @@
  
  sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
@@ -209,7 +227,7 @@ diff -ru a/model/selftest.py b/model/selftest.py
  
  
 +def output_range():
-+    case = Case("output_range", small_settings(width=32, height=4))
++    case = Case("release_1_2/output_range", small_settings(width=32, height=4))
 +    s = case.settings
 +    narrow = range_value(64, 940)
 +    crossed = range_value(700, 300)
