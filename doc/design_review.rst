@@ -195,8 +195,8 @@ This case came from a second build of release 1.0 and changed the scan stitching
 Release 1.2 ECO review
 ----------------------
 
-The ECO plan in the specification ("Release 1.2 engineering change") was reviewed by a reviewer who had only the requirements
-and that plan, and who worked each case below through it.
+The ECO plan in the specification ("Release 1.2 engineering change") was read against the requirements alone, with no other
+document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run.
 
 .. list-table::
    :header-rows: 1
@@ -218,7 +218,7 @@ and that plan, and who worked each case below through it.
      - the tool's final check, seen to fail with one edit left out (``--drop-edit``); ``equiv`` on the ECO database
    * - E2
      - high
-     - The nearest-register rule hangs a lane's 21 new registers on one leaf, whose delay rises for every sink on it. With
+     - The nearest-register rule hangs a lane's new registers (21 in the plan, 65 with the clamp stage) on one leaf, whose delay rises for every sink on it. With
        2.0 ps of skew to spare on make-4, one late leaf breaks the 80 ps bar.
      - At most six new sinks on one leaf, and of the leaves within 25 um the one whose SS arrival is nearest the common
        arrival. Skew and insertion are measured on the ECO database.
@@ -228,7 +228,8 @@ and that plan, and who worked each case below through it.
      - The two lanes carry the two halves of one panel frame and start their frames at different times. A write between the
        two starts gives the halves different ranges.
      - None in the block: the function asks for each lane to take the range at its own frame start. The specification says
-       that a write made while both lanes are between frames reaches both halves of the next panel frame.
+       which writes reach both halves of the next panel frame: those made after both lanes' clamp stages have taken the
+       first pixel of one panel frame and before either takes that of the next.
      - bench ``range`` (a write during a frame on one lane)
    * - E4
      - medium
@@ -250,7 +251,10 @@ and that plan, and who worked each case below through it.
      - The figure is the worst over every start point of the paths into the 120 lane registers (sequencer state, word
        registers, select). The word registers hold the reorder reads, so no SRAM lies on these paths. The added load is
        timed on the ECO database.
-     - worst path through the new logic in the ECO stage's reports; sign-off timing
+     - worst path through the new logic in the ECO stage's reports: the finding held. On make-5 the path from the select
+       through the clamp missed setup at SS by 250.0 ps after the ECO stage (the lane data at 856 ps, the clamp about
+       460 ps) and by 12.9 ps after the swap stage. The clamp now has a stage of its own, one cycle of latency (the
+       specification's "Latency" under "Release 1.2 engineering change"); sign-off's ``slack`` on the ECO database
    * - E7
      - medium
      - New scan links between registers on different leaves can miss hold at FF in shift, and an odd number of new stages
@@ -263,7 +267,9 @@ and that plan, and who worked each case below through it.
      - The frozen comparison's exceptions name ``eco_*``, but the new registers keep their synthesized names and repair cells
        take the tool's names.
      - The registers are listed by pattern. Cells that the repair adds are renamed ``eco_*``, and the stage stops on a new cell
-       with any other name.
+       with any other name. make-5 showed that the exception list must name only the new clock sinks: ``eco_*`` changed no
+       kept kind and failed as listed without a change, and ``?`` in a pattern matched nothing, so the lanes are written
+       ``u_engine*``.
      - ``frozen`` on the ECO database
    * - E9
      - low
@@ -272,3 +278,17 @@ and that plan, and who worked each case below through it.
      - None: in the base's ECO (make-4) the error came from kept wires on an untouched neighbour, which the retry cleared. A
        pin that stays blocked stops the stage after six attempts.
      - ECO stage log
+   * - E10
+     - high
+     - Found by make-5, not by the review. The scan stitch moved each new register's QN to a new net for the next scan
+       input, which left the register's functional loads without a driver: 62 undriven nets, and the gate-level
+       simulation, ``equiv`` and ``rtl`` failed on the ECO database.
+     - The next scan input joins the register's own QN net. The stage stops on any changed net that has loads and no
+       driver.
+     - the stage's own check; ``structure``, ``gatesim`` and ``equiv`` on the ECO database
+   * - E11
+     - medium
+     - Found by make-5, not by the review. The slew rounds worked against the 320 ps limit on placement estimates, and
+       142 pins were over it at SS on the routed wires.
+     - Five rounds against 250 ps, for the ECO stage's repair only.
+     - sign-off's ``electrical`` on the ECO database

@@ -308,16 +308,21 @@ driven with limited-range video. A component ``c`` leaves the lane as ``min(max(
 every component therefore leaves as ``HIGH``. The line and slice tags are not changed. Only the lane clamps: reconstruction, the
 line buffer and prediction keep the unclamped values, because the encoder predicts from them.
 
-A lane takes the range when it accepts the first pixel of a frame from the output sequencer. That is the first pixel after a core
-reset, and the first pixel after a pixel tagged as the frame's last. Every pixel of that frame is clamped to the value that
-``OUTPUT_RANGE`` held in the core cycle of that acceptance, so a frame never carries two ranges. A write that takes effect in the
-same core cycle or later applies from the lane's next frame. Each lane takes the range on its own, so one write can reach the
-two lanes' frames of different numbers. A write made while both lanes are between frames reaches both halves of the next
-panel frame. Every frame is completed, an aborted one included, so the next frame start always comes.
+A lane holds three registers in a row: a skid entry, so that the panel's ready acts in the cycle in which it is sampled, a
+clamp stage and the output register. A lane takes the range when the first pixel of a frame moves into its clamp stage. That
+is the first pixel after a core reset, and the first pixel after a pixel tagged as the frame's last. Every pixel of that
+frame is clamped to the value that ``OUTPUT_RANGE`` held in the core cycle of that move, so a frame never carries two ranges.
+A write that takes effect in the same core cycle or later applies from the lane's next frame. Each lane takes the range on
+its own, so one write can reach the two lanes' frames of different numbers. A write made after both lanes' clamp stages have taken the first
+pixel of one panel frame, and before either takes the first pixel of the next, reaches both halves of that next frame.
+Every frame is completed, an aborted one included, so the next frame start always comes.
 
 A core reset sets ``LOW`` to 0 and ``HIGH`` to 1023, which passes every code unchanged. A block whose register is never written
-therefore sends exactly what release 1.1 sends. The clamp sits between the output sequencer and the lane's registers, in the
-same cycle, so latency and output rate are those of release 1.1 (the timing is derived under "Release 1.2 engineering change").
+therefore sends exactly the pixels that release 1.1 sends. The clamp runs from the clamp stage's registers (the pixel and the
+frame's range) to the output register, a cycle of its own. A pixel therefore leaves the lane two core cycles after the lane
+accepts it, one cycle later than in release 1.1, and the output rate is that of release 1.1: the lane takes a pixel in every
+cycle in which the panel takes one. The lane's ready to the output sequencer is the skid entry's registered state, as
+before. The choice of a stage of its own is derived from the routed timing under "Release 1.2 engineering change".
 
 Status and errors
 -----------------
@@ -775,14 +780,29 @@ RTL, constraints and flow stay as they are, so ``make`` still rebuilds and signs
 Latency
 ~~~~~~~
 
-The clamp goes between the output sequencer's select and the lane's skid and output registers, in the same cycle. On
-make-4's routed database the worst SS slack in ``func`` through the lane data into those 120 registers, over every start
-point (the sequencer's state, its word registers and the select), is 266.0 ps (``u_engine1.u_output_lane.skid_data[29]``,
+The clamp was first planned between the output sequencer's select and the lane's skid and output registers, in the same
+cycle. On make-4's routed database the worst SS slack in ``func`` through the lane data into those 120 registers, over every
+start point (the sequencer's state, its word registers and the select), is 266.0 ps (``u_engine1.u_output_lane.skid_data[29]``,
 from ``u_row_reorder.pixel_index``). The clamp compares the component with ``LOW`` and with ``HIGH`` side by side, and
-``LOW`` with ``HIGH`` from registers, then selects ``HIGH`` where the component is above it or the range is inverted, else
-``LOW`` where the component is below it. That is about seven gate levels, which we estimate at 150 ps at SS with its wires. That leaves about 110 ps, far more than the 5 ps setup margin, so the clamp adds no cycle of latency.
-The range select (``frame_start``) and the range registers are flops, and arrive long before the lane data. The worst path
-through the clamp on the ECO database is recorded in the runs record.
+``LOW`` with ``HIGH``, then selects ``HIGH`` where the component is above it or the range is inverted, else ``LOW`` where
+the component is below it. We estimated about seven gate levels and 150 ps at SS with wires, which would have left about
+110 ps.
+
+The routed ECO database of that RTL (make-5, see the runs record) disproved the estimate. After its ECO stage the worst setup
+path at SS ran from the select (``u_engine0.u_row_reorder.pixel_index[0]``) through the lane data and the clamp to
+``u_engine0.u_output_lane.pix_data[7]`` and missed by 250.0 ps: the lane data arrived at 856 ps, later than on make-4,
+because the clamp's inputs loaded the select's nets, and the clamp as synthesized took about 460 ps more in twelve gate
+levels. After the swap stage the miss was 12.9 ps in ``func`` at SS (the swap stage's one-corner session), with 15
+endpoints under the 5 ps margin, all on the lanes. To get there the swap stage had swapped 773 cells to SLVT
+(657 in its first round and 116 in its second).
+
+The clamp therefore gets a stage of its own. The lane's three registers are the skid entry, the clamp stage and the
+output register (see "Output range"). The clamp stage takes the pixel that the output register took in release 1.1, from
+the skid entry or straight from the sequencer, with the same select, so the sequencer's paths into the lane keep release
+1.1's length and load. The clamp then runs from registers (the pixel and the frame's range) to the output register, with
+a whole cycle. A pixel leaves the lane one core cycle later than in release 1.1, and the output rate, the port timing and
+the lane's ready to the sequencer (the skid entry's registered state) are those of release 1.1. Each lane holds one more
+pixel. The interface document states the latency.
 
 Finding the change
 ~~~~~~~~~~~~~~~~~~
@@ -825,7 +845,7 @@ Placement, clock and scan
   common arrival, with at most six new sinks on one leaf. No clock buffer is added. The leaves and their arrivals are
   listed in the stage's report.
 - The new registers are scan flops (SDFH of the synthesized drive and flavour). Each group (the register file's 20 and
-  each lane's 21) is stitched, nearest first, into the core-clock chain at the link between two base registers closest to
+  each lane's 65) is stitched, nearest first, into the core-clock chain at the link between two base registers closest to
   the group, with the shift enable of that link. The scan shift simulation runs through every chain.
 
 Routing and repair

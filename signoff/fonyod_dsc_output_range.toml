@@ -18,8 +18,8 @@ gds = "$final/6_final.gds"
 [frozen]
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*", "u_register_file.range_*", "u_engine?.u_output_lane.frame_*"]
-reason = "netlist and logic change with the function (the new register, the clamp and the read path), which equiv proves against the patched RTL's synthesis; base_layers changes where the new cells and their nets take sites, wires and fill. Every cell the ECO adds is named eco_*, and the new registers (range_* in the register file, frame_* in each lane) are new sinks on existing clock leaves"
+except = ["u_register_file.range_*", "u_engine*.u_output_lane.frame_*", "u_engine*.u_output_lane.stage_*"]
+reason = "netlist and logic change with the function (the new register, the clamp and the read path), which equiv proves against the patched RTL's synthesis; base_layers changes where the new cells and their nets take sites, wires and fill. The new registers (range_* in the register file, frame_* and the clamp stage's stage_* in each lane) are new sinks on existing clock leaves. Every other cell the ECO adds is named eco_* and changes no kept kind"
 
 # Goals on the frozen figures, derived in the specification (Release 1.2 engineering change) from the synthesized difference
 [[goal]]

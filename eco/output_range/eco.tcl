@@ -341,13 +341,11 @@ dict for {group members} $groups {
     set left [lsearch -all -inline -not -exact $left $nearest]
   }
   [$next findITerm SI] disconnect
-  set index 0
   foreach member $order {
     [$member findITerm SI] connect $scan_net
     [$member findITerm SE] connect $enable
-    set scan_net [odb::dbNet_create $block eco_scan_[string map {. _} $group]_$index]
-    [$member findITerm QN] connect $scan_net
-    incr index
+    # The scan output is the register's own QN, whose net already carries its function: the next scan input joins it.
+    set scan_net [[$member findITerm QN] getNet]
   }
   [$next findITerm SI] connect $scan_net
   puts "scan: [llength $order] registers of $group ahead of [$next getName]"
@@ -433,8 +431,11 @@ proc next_drive {master} {
   }
   return NULL
 }
+# The slew limit is tightened to 250 ps for these rounds only, because the routed wires come out slower than the
+# placement estimate: make-5 left 142 pins over the 320 ps limit at SS after rounds against the limit itself.
+set_max_transition 250 [current_design]
 set buffers 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set violators [slew_violators]
   puts "slew and capacitance: [llength $violators] pins over their limits, round $round"
   set nets {}
@@ -574,12 +575,20 @@ if {[llength $moved] || $removed} {
   error "[llength $moved] base cells moved ([lrange $moved 0 4]) and $removed removed"
 }
 set touched {}
+set undriven {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
     lappend touched $net
+    if {[llength [$net getITerms]] && [$net getFirstOutput] eq "NULL" && ![llength [$net getBTerms]]} {
+      lappend undriven $name
+    }
   }
+}
+# A changed net with loads and no driver is a broken edit (make-5 lost the new registers' outputs to the scan stitch).
+if {[llength $undriven]} {
+  error "[llength $undriven] changed nets have no driver: [lrange $undriven 0 9]"
 }
 puts "output range: $added cells added, no base cell moved or removed, [llength $touched] nets with changed pins"
 
