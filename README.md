@@ -78,7 +78,26 @@ whose pins changed and those beside its changed cells, and a swap stage that app
 replace the full-route rounds of eco-3; and two clock gates of engine 0's block buffer take RVT to bring the core_clk skew
 under 80 ps.
 
-The pending list ([signoff/pending](signoff/pending)) is empty.
+The pending list ([signoff/pending](signoff/pending)) holds release 1.2's slack row only (see below); release 1.1's part of it is empty.
+
+### Release 1.2 (not signed off)
+
+Release 1.2 adds the `OUTPUT_RANGE` register (0x028), which clamps every component of each lane's pixels to a programmable
+code range ([specification](doc/specification.rst), "Output range"; [interface](doc/interface.rst)). It goes in as a
+functional ECO on release 1.1's routed database: release 1.1's RTL, constraints and flow are unchanged, the RTL, model and
+bench changes are patches in `eco/output_range/` that make applies to a copy under `build/eco/output_range/source`, and
+the ECO stage (`eco/output_range/eco.tcl`) edits the base's final database, found by query, with the edits that
+`eco/netlist_patch.py` derives from the synthesized copy. Its own sign-off configuration is
+`signoff/fonyod_dsc_output_range.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.1's
+final database, and goals on cells added, moved and removed and on nets rerouted. The plan and its derivations are in the
+specification's "Release 1.2 engineering change", and its review in the design review's "Release 1.2 ECO review".
+
+Each lane clamps in a stage of its own, so a pixel leaves the lane one core cycle later than in release 1.1; the output
+rate and the port timing are unchanged. The first build with the clamp in the output stage (run make-5) missed setup at
+SS by 12.9 ps after the swap stage, which decided that cycle, and its sign-off failed on a scan-stitch fault and slew,
+since fixed (runs/runs.rst, make-5). The patched bench passes 18 of 18 items at 2246.7 Mpixel/s (`make eco-bench`, this
+commit's RTL). No sign-off run has yet judged an ECO database with the clamp stage, so release 1.2 is not signed off and
+its row stays in the pending list.
 
 ## Targets and results
 
@@ -206,7 +225,7 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, generated cases and signoff `lock,design,bench,mutants,coverage`, side by side with the flow through scan stitching, then `signoff --early` on the stitched database beside detailed placement, and the floorplan check and its bad inputs on the placed database |
+| `bash .ci/run` | the test command: model self-test, generated cases and signoff `lock,design,bench,mutants,coverage`, side by side with the flow through scan stitching, then `signoff --early` on the stitched database beside detailed placement, and the floorplan check and its bad inputs on the placed database; beside them, release 1.2's patched copy, its generated cases, its model self-test and `signoff` `lock,design,bench` on the ECO configuration |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make mutants`, `make coverage` | the function checks of `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
@@ -216,6 +235,9 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 | `make -j2 view-check` | the abstract and both timing models in a wrapper against the flat routed block, both with the whole SDC, per mode and corner, into `build/view_check/` |
 | `make check-margins` | sign-off's worst setup at SS and hold at FF against the timing margins, from `build/signoff_full/report.json` |
 | `make xcheck`, `make scan-shift` | the four-state reset check in Icarus, and the scan shift simulation of the placed netlist |
-| `make signoff` | everything to GDS, then the whole `signoff` run beside the views and our own checks (about 3 h 03 min on the AMD EPYC machine of make-4, 6 h 51 min on the Xeon machine of make-2, stage times in runs/runs.rst; outside CI) |
+| `make eco-source`, `make eco-synth`, `make eco-bench` | release 1.2: the patched copy of the sources, its synthesis with the base's settings, and `signoff` `lock,design,bench` on the ECO configuration |
+| `make eco-edits`, `make eco-stage`, `make eco-final` | release 1.2: the netlist edits against the base's final database, the ECO stage on that database, and the swap and finish stages on the ECO's folder `build/eco/output_range/flow` |
+| `make eco-views`, `make eco-checks`, `make eco-signoff` | release 1.2: hand-off views, view check, scan shift and our own checks, and the whole `signoff` run, on the ECO database |
+| `make signoff` | release 1.1 to GDS (or its saved final database when `build/` is kept), then the release 1.2 ECO on it, then both `signoff` runs side by side, then the views and our own checks on both databases and the timing margins of both runs (release 1.1 alone took about 3 h 03 min on the AMD EPYC machine of make-4 and 6 h 51 min on the Xeon machine of make-2; stage times in runs/runs.rst; outside CI) |
 
 `build/` is where every run writes. It can be a link to a cache folder.
