@@ -822,13 +822,18 @@ this order:
 - otherwise the new cone is copied.
 
 Copied logic stops at every net that the base already has, in either polarity. New registers are added under the names that
-synthesis gave them. The edited netlist is then simulated again on other random values and must give every register, clock
+synthesis gave them. A base cell that the change leaves with no load (the select that fed the output register in release
+1.1, now copied ahead of the clamp stage) stays where it is with its output open, so that no base cell goes and the
+placement stays frozen whole; the edits list each such cell. The edited netlist is then simulated again on other random values and must give every register, clock
 gate, macro and output port of the synthesized copy, or the stage stops. Sign-off's ``equiv`` proves the result.
 
-On make-4's database the difference is 62 new registers (``range_low``, ``range_high`` and each lane's ``frame_start``,
-``frame_low`` and ``frame_high``), 140 changed register inputs (60 lane registers in each engine and 20 read-data bits),
-1,322 gates, 120 rewired pins, 20 OR gates among the gates, and no base cell removed. The match is by function, so the same
-edits follow from any rebuild of the base.
+With the clamp in the output stage, on make-4's database, the difference was 62 new registers, 140 changed register inputs,
+1,322 gates, 120 rewired pins, 20 OR gates among the gates, and no base cell left without a load (make-5). With the clamp
+stage, against the base's synthesized netlist (a trial, ``--keep-unloaded``, before the routed base of make-6 existed), it
+is 150 new registers (``range_low`` and ``range_high``, and in each lane ``frame_start``, ``frame_low``, ``frame_high`` and
+the clamp stage's 44 ``stage_*`` registers), 110 changed register inputs, 1,223 gates, 106 rewired pins, 20 OR extensions,
+22 inputs mended by one net, 191 base cells kept without a load, and no difference on fresh values. The figures on the
+routed base are in the runs record. The match is by function, so the same edits follow from any rebuild of the base.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -880,10 +885,11 @@ Its goals on the frozen figures come from the difference above:
      - derivation
    * - ``cells_added``
      - at most 1,600
-     - 1,384 cells of the difference, and about 15% more for buffers and hold delay cells on the new paths
+     - 1,373 cells of the difference with the clamp stage (1,384 with the clamp in the output stage), and about 15% more
+       for buffers and hold delay cells on the new paths (make-5 added 9% to its difference)
    * - ``cells_removed``
      - 0
-     - no base cell is left without a load
+     - base cells left without a load stay in place with their outputs open
    * - ``cells_moved``
      - 0
      - base cells are locked during placement

@@ -1,8 +1,10 @@
 """Edits that turn a routed database's netlist into a resynthesized netlist of changed RTL.
 
-Usage: netlist_patch.py [--ignore-port PATTERN]... [--drop-edit N] BASE.v NEW.v LIBERTY_AND_LEF_FILES... > EDITS
+Usage: netlist_patch.py [--ignore-port PATTERN]... [--drop-edit N] [--keep-unloaded] BASE.v NEW.v LIBERTY_AND_LEF_FILES... > EDITS
 
 --drop-edit leaves out the Nth connect edit, as a fault that the final check must find.
+--keep-unloaded leaves base cells that no longer drive anything in place, listed in the summary, instead of removing
+them, so that no base cell goes.
 
 Both netlists are flat. Registers, clock gates, macros, ports and tie cells keep their names from one synthesis to the
 next and are the anchors. A second synthesis maps unchanged logic differently, so every other net is known by its
@@ -12,7 +14,7 @@ in every pattern are taken as equal. The sign-off equivalence check proves the r
 A register or macro input, or an output port, whose function changed is patched. A base gate that drives only that
 input and has the new gate's type keeps its place, and only its inputs that differ are rewired. Anything else is copied
 from the new netlist as new cells, down to nets whose function the base already has. New registers are added under
-their new names. Base cells that no longer drive anything are listed for removal.
+their new names. Base cells that no longer drive anything are listed for removal, or kept (--keep-unloaded).
 
 The edits, one a line:
   cell NAME MASTER          a new cell
@@ -303,7 +305,12 @@ def check_edits(base, new, edits):
 def main():
     arguments = sys.argv[1:]
     drop = None
-    while arguments[0] in ("--ignore-port", "--drop-edit"):
+    keep_unloaded = False
+    while arguments[0] in ("--ignore-port", "--drop-edit", "--keep-unloaded"):
+        if arguments[0] == "--keep-unloaded":
+            keep_unloaded = True
+            arguments = arguments[1:]
+            continue
         if arguments[0] == "--ignore-port":
             IGNORED_PORTS.append(arguments[1])
         else:
@@ -729,6 +736,9 @@ def main():
                 input_net = base.resolve(input_net)
                 load_count[input_net] -= 1
                 pending.append(input_net)
+    unloaded = []
+    if keep_unloaded:
+        unloaded, removed = removed, []
     edits.extend(f"remove {cell}" for cell in removed)
 
     print(f"# registers added {len(added)}")
@@ -738,6 +748,7 @@ def main():
     print(f"# gates added {sum(1 for edit in edits if edit.startswith('cell '))}")
     print(f"# base pins rewired {len(rewired)}")
     print(f"# base cells removed {len(removed)}")
+    print(f"# base cells kept without loads {len(unloaded)}")
     print(f"# inputs extended by an OR gate {len(extended)}")
     print(f"# inputs mended by replacing one net of the old cone {len(substituted)}")
     for name in added:
@@ -752,6 +763,8 @@ def main():
         print(f"# not in the new netlist {name}")
     for cell in removed:
         print(f"# removed {cell} {base.cells[cell][0]}")
+    for cell in unloaded:
+        print(f"# unloaded {cell} {base.cells[cell][0]}")
     used = sorted({edit.split()[3] for edit in edits if edit.startswith("connect ") and not edit.split()[3].startswith("eco_")})
     for net in used:
         members = [member for member in tree[tree_root(net)] if member != net]

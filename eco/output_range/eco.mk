@@ -62,7 +62,7 @@ ECO_MAKE     = $(MAKE) ECO_SUBMAKE=1 FLOW_OUT=$(ECO_OUT) VIEW_CHECK=$(ECO_BUILD)
 # EDITS
 # The scan outputs are driven by the chains in the base and tied low in the RTL, as the configuration's [[inserted]] says.
 $(ECO_EDITS): $(BASE_OUT)/6_final.odb $(ECO_NETLIST) $(ECO_DIR)/../netlist_patch.py
-	$(PYTHON) $(ECO_DIR)/../netlist_patch.py --ignore-port 'scan_out*' $(BASE_OUT)/6_final.v $(ECO_NETLIST) $(ECO_CELLS) \
+	$(PYTHON) $(ECO_DIR)/../netlist_patch.py --ignore-port 'scan_out*' --keep-unloaded $(BASE_OUT)/6_final.v $(ECO_NETLIST) $(ECO_CELLS) \
 	  > $@.part || { grep '^# differs' $@.part | head -n 20; exit 1; }
 	mv $@.part $@
 	grep '^# [a-zA-Z ,]* [0-9]*$$' $@
