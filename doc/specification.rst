@@ -872,8 +872,9 @@ Judgement
 The ECO's configuration (``signoff/fonyod_dsc_output_range.toml``) includes the same locked limits, judges the patched RTL,
 model and bench, and compares the ECO database with release 1.1's final database in ``[frozen]``: ports, pins, pin order,
 outline, placement and the clock tree are kept. The netlist and its logic change by design, and the base layers change where
-new cells and their wires go. The new cells are named ``eco_*`` and the new registers are new clock sinks, so both are
-listed as exceptions.
+new cells and their wires go. The new registers are new clock sinks and are listed as exceptions (``range_*``, and in
+each lane ``frame_*`` and ``stage_*``). The other new cells are named ``eco_*`` and change no kept kind, so they are not
+listed: an exception that matches no change fails.
 
 Its goals on the frozen figures come from the difference above:
 
@@ -895,8 +896,9 @@ Its goals on the frozen figures come from the difference above:
      - base cells are locked during placement
    * - ``nets_rerouted``
      - at most 1,200
-     - 190 base nets take new loads and 120 lose one, plus clock leaves, scan links and their shift enables (about 30),
-       and room for the neighbours that the detailed router moves on the way
+     - with the clamp stage, in the trial against the synthesized base, 315 base nets take new loads and 126 pins leave
+       theirs (with the clamp in the output stage, 190 and 120), plus clock leaves, scan links and their shift enables
+       (about 40), about 480 in all, and room for the neighbours that the detailed router moves on the way
 
 Every target of the requirements is held on the ECO database as on the base. ``core_clk`` skew is the tightest: it passed
 our own 80 ps bar by 2.0 ps on make-4, and new sinks are the likeliest way to lose it, so new registers only join leaves
