@@ -858,7 +858,9 @@ Routing and repair
 
 Global routing runs on the whole design, and only the nets whose pins changed lose their wires before detailed routing, so
 the rest keep their routes. Should the router find a pin without an access point, the nets of that cell lose their wires
-and the route repeats, as in the base's ECO stage. Repair comes first and touches only new cells and nets: a new driver
+and the route repeats, as in the base's ECO stage. Markers that the router leaves, on new wires or on the base's own (make-6's base kept 159
+end-of-line markers from its own ECO round), are cleared by routing the nets they name again, up to two rounds while the
+count falls. Repair comes first and touches only new cells and nets: a new driver
 over its slew or capacitance limit takes the next drive, and a base driver that the new loads overload gets a buffer ahead
 of those loads alone (``repair_design`` stops on the untouchable base loads). Then come setup repair of the new logic and
 delay cells at register inputs under the hold margin at FF on paths through new cells, then the base's swap stage (threshold-voltage swaps on the

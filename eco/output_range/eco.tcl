@@ -609,35 +609,73 @@ puts "output range: wires of $removed_wires nets removed, [llength $touched] net
 
 # Should the router find a pin without an access point, the nets of that pin's cell lose their wires and it runs again.
 # The pin is read from this session's log (STAGE_LOG), since the error carries only its number.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $flow_out/reports/output_range_drc.rpt -verbose 1} message]} break
-  set pin ""
-  if {[info exists ::env(STAGE_LOG)] && [file readable $::env(STAGE_LOG)]} {
-    foreach {line found} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} \
-                            [exec cat $::env(STAGE_LOG)]] {
-      set pin $found
+set drc_report $flow_out/reports/output_range_drc.rpt
+proc route_with_retries {drc_report} {
+  global block
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} return
+    set pin ""
+    if {[info exists ::env(STAGE_LOG)] && [file readable $::env(STAGE_LOG)]} {
+      foreach {line found} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} \
+                              [exec cat $::env(STAGE_LOG)]] {
+        set pin $found
+      }
+    }
+    if {$attempt >= 6 || $pin eq "" || [string first / $pin] < 0} {
+      error "detailed route failed: $message"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed route failed on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "output range: no access point at $pin, wires of [$inst getName] removed, route $attempt repeated"
+  }
+}
+proc router_violations {drc_report} {
+  return [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+}
+route_with_retries $drc_report
+set violations [router_violations $drc_report]
+
+# Markers that the router leaves, on new wires or on the base's own (a rebuilt base can carry some from its ECO round),
+# are cleared by routing their nets again: every net that a marker names loses its wires, up to two rounds, while the
+# count falls.
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $drc_report]] {
+    foreach word $sources {
+      if {[string match net:* $word]} {
+        dict set names [string range $word 4 end] 1
+      }
     }
   }
-  if {$attempt >= 6 || $pin eq "" || [string first / $pin] < 0} {
-    error "detailed route failed: $message"
-  }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if {$inst eq "NULL"} {
-    error "detailed route failed on $pin, whose cell is not found"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
+  set cleared 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  puts "output range: no access point at $pin, wires of [$inst getName] removed, route $attempt repeated"
+  if {!$cleared} break
+  puts "output range: $violations router violations left, wires of $cleared nets named in them removed, round $round"
+  file copy -force $drc_report $drc_report.round$round
+  route_with_retries $drc_report
+  set before $violations
+  set violations [router_violations $drc_report]
+  puts "output range: $violations router violations after round $round"
+  if {$violations >= $before} break
 }
 set open_nets [unrouted_nets]
 if {[llength $open_nets]} {
   error "[llength $open_nets] nets left unrouted: [lrange $open_nets 0 9]"
 }
-set violations [regexp -all -line {^\s*violation type:} [exec cat $flow_out/reports/output_range_drc.rpt]]
 write_db $eco_output.part
 
 # REPORTS
