@@ -204,16 +204,53 @@ foreach inst $new_cells {
 }
 
 # BUFFER-TREE BRANCHES
-# A new load on a base net that a buffer tree spreads (a reset, say) joins the branch whose driver stands nearest.
+# A new load on a base net that a buffer tree spreads (a reset, say) joins the branch whose driver stands nearest. A
+# branch behind a hold delay cell is left out wherever another serves: in make-6's first ECO run the lane's new stage
+# enables joined the output of the HB4 that pads the base's pix0_ready path for hold, 234 ps late at SS.
+proc behind_delay {net} {
+  for {set step 0} {$step < 32} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match HB* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
 set rejoined 0
+set undelayed 0
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm isOutputSignal] || ![dict exists $equivalent_nets [$net getName]]} continue
     lassign [xy $inst] x y
+    set members [concat [list $net] [dict get $equivalent_nets [$net getName]]]
+    set prompt {}
+    foreach member $members {
+      if {![behind_delay $member]} {
+        lappend prompt $member
+      }
+    }
+    if {[llength $prompt]} {
+      if {[behind_delay $net]} {
+        incr undelayed
+      }
+      set members $prompt
+    }
     set best $net
     set best_distance ""
-    foreach member [concat [list $net] [dict get $equivalent_nets [$net getName]]] {
+    foreach member $members {
       set driver [$member getFirstOutput]
       if {$driver eq "NULL"} continue
       lassign [xy [$driver getInst]] dx dy
@@ -230,7 +267,7 @@ foreach inst $new_cells {
     }
   }
 }
-puts "output range: $rejoined new loads moved to a nearer branch of their buffer tree"
+puts "output range: $rejoined new loads moved to a nearer branch of their buffer tree, $undelayed of them off a branch behind a delay cell"
 
 # LEGAL PLACES
 # Every base cell is locked, so that only new cells move onto free sites.
@@ -483,7 +520,10 @@ for {set round 0} {$round < 5} {incr round} {
   }
   estimate_parasitics -placement
 }
-if {[catch {repair_timing -setup -setup_margin [expr {$setup_margin + 1.0}] -repair_tns 100 -skip_buffer_removal} message]} {
+# Pin swaps are left out: they would rewire base cells, which are untouchable (ODB-0370 stopped the repair at its
+# first move in make-6's first ECO run).
+if {[catch {repair_timing -setup -setup_margin [expr {$setup_margin + 1.0}] -repair_tns 100 -skip_buffer_removal \
+              -skip_pin_swap} message]} {
   puts "setup repair of the new logic stopped: $message; the swap stage mends what is left"
 }
 # The repair names its cells after itself: they take the ECO's prefix, as every added cell does.
@@ -553,6 +593,29 @@ foreach pin_name $endpoints {
 }
 puts "hold fix: $fixes delay cells inserted"
 place_new_cells
+
+# OPEN OUTPUTS
+# A base cell that the change leaves without a load keeps its place (netlist_patch.py --keep-unloaded). Where its output
+# net keeps no other pin, the output leaves the net and the net goes, since the router stops on a net that holds a driver
+# alone (DRT-0222, 82 such pins in make-6's first ECO run).
+set opened {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set iterm [lindex $iterms 0]
+  if {![$iterm isOutputSignal]} continue
+  lappend opened "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  $iterm disconnect
+  odb::dbNet_destroy $net
+}
+set report [open $flow_out/reports/output_range_open_outputs.txt w]
+puts $report "[llength $opened] outputs of base cells left without a load, taken off their nets"
+foreach pin $opened {
+  puts $report $pin
+}
+close $report
+puts "output range: [llength $opened] outputs without a load taken off their nets"
 
 # CHANGES
 # No base cell may move or go. New cells are named eco_* by the edits, the repair and the hold fix, or keep the
