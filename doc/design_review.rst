@@ -196,7 +196,7 @@ Release 1.2 ECO review
 ----------------------
 
 The ECO plan in the specification ("Release 1.2 engineering change") was read against the requirements alone, with no other
-document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run.
+document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run, and rows E12 to E15 from make-6's first ECO runs.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,8 @@ document and no source, and each failing case below was worked through the plan.
      - The two lanes carry the two halves of one panel frame and start their frames at different times. A write between the
        two starts gives the halves different ranges.
      - None in the block: the function asks for each lane to take the range at its own frame start. The specification says
-       which writes reach both halves of the next panel frame: those made after both lanes' clamp stages have taken the
-       first pixel of one panel frame and before either takes that of the next.
+       which writes reach both halves of the next panel frame: those made after both lanes have accepted the first pixel
+       of one panel frame and before either accepts that of the next.
      - bench ``range`` (a write during a frame on one lane)
    * - E4
      - medium
@@ -253,8 +253,9 @@ document and no source, and each failing case below was worked through the plan.
        timed on the ECO database.
      - worst path through the new logic in the ECO stage's reports: the finding held. On make-5 the path from the select
        through the clamp missed setup at SS by 250.0 ps after the ECO stage (the lane data at 856 ps, the clamp about
-       460 ps) and by 12.9 ps after the swap stage. The clamp now has a stage of its own, one cycle of latency (the
-       specification's "Latency" under "Release 1.2 engineering change"); sign-off's ``slack`` on the ECO database
+       460 ps) and by 12.9 ps after the swap stage. The clamp now has a stage of its own ahead of the skid entry, one
+       cycle of latency (the specification's "Latency" under "Release 1.2 engineering change"); sign-off's ``slack`` on
+       the ECO database
    * - E7
      - medium
      - New scan links between registers on different leaves can miss hold at FF in shift, and an odd number of new stages
@@ -292,3 +293,31 @@ document and no source, and each failing case below was worked through the plan.
        142 pins were over it at SS on the routed wires.
      - Five rounds against 250 ps, for the ECO stage's repair only.
      - sign-off's ``electrical`` on the ECO database
+   * - E12
+     - high
+     - Found by make-6's first ECO run. With the clamp stage after the skid entry, its enables hang on the panel's ready.
+       The new loads joined the ready's branch behind the HB4 that pads it for hold (234 ps at SS), and the worst path,
+       ``pix0_ready`` to ``u_engine0.u_output_lane.frame_start``, missed by 404.0 ps on placement estimates.
+     - The clamp stage stands ahead of the skid entry, where its loads depend on registers only; the ready's loads are
+       those of release 1.1. A new load on a buffer tree keeps off branches behind a delay cell.
+     - sign-off's ``slack`` on the ECO database; the branch count in the ECO stage's log
+   * - E13
+     - medium
+     - Found by make-6's first ECO run. The setup repair of the new logic stopped at its first move (ODB-0370, a pin swap
+       on an untouchable base cell), so nothing was repaired.
+     - The repair runs without pin swaps. A repair that still stops is written in the log, and the swap stage mends what
+       is left.
+     - ECO stage log; sign-off's ``slack``
+   * - E14
+     - medium
+     - Found by make-6's first ECO run. Base cells kept without a load leave nets that hold a driver alone, and the router
+       stops on them (DRT-0222, 82 pins).
+     - Such an output leaves its net, and the net goes; the stage lists the pins.
+     - the stage's report ``output_range_open_outputs.txt``; ``structure`` on the ECO database
+   * - E15
+     - medium
+     - Found by make-6's base. A rebuilt base can keep router markers from its own ECO round (159 on make-6, 12 of them
+       shorts), which the ECO database would inherit.
+     - After the ECO's route, the nets that any marker names lose their wires and are routed again, up to two rounds.
+     - sign-off's ``routing`` and ``drc`` on the ECO database
+

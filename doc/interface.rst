@@ -180,7 +180,7 @@ Both lanes are independent. ``pixN_valid`` is 0 during a core reset and until th
 a core reset is not offered again.
 
 Latency: in release 1.1 a pixel is offered in the core cycle after its lane takes it from the output sequencer. From
-release 1.2 each lane holds three registers, a skid entry, a clamp stage and the output register, and a pixel is offered
+release 1.2 each lane holds three registers, a clamp stage, a skid entry and the output register, and a pixel is offered
 two core cycles after its lane takes it, since the clamp to ``OUTPUT_RANGE`` has a cycle of its own. The output rate, the
 port timing and the handshake are the same in both releases.
 
@@ -212,7 +212,7 @@ Registers
 All registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore writes. Geometry, chunk and rate-control
 registers are sampled by each engine at the start of each frame (chunk and enable by the splitter at each frame's first word).
 The quantizer tables are read when each block is dequantized. ``OUTPUT_RANGE`` (release 1.2) is taken by each pixel lane when
-the first pixel of a frame moves into the lane's clamp stage (see "Pixel lanes").
+it accepts the first pixel of a frame from the output sequencer (see "Pixel lanes" for the latency).
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ Where requests meet
      - the write of a block's top line and the sequencer's reads
      - order is free. A read never passes the write of the same entry
    * - ``OUTPUT_RANGE`` (release 1.2)
-     - an APB write and the move of a frame's first pixel into a lane's clamp stage in the same core cycle
+     - an APB write and a lane's acceptance of a frame's first pixel in the same core cycle
      - that frame keeps the range held before the write, and the written range applies from the lane's next frame. The
        other lane takes whichever value it holds at its own frame start
    * - APB bridge

@@ -308,21 +308,23 @@ driven with limited-range video. A component ``c`` leaves the lane as ``min(max(
 every component therefore leaves as ``HIGH``. The line and slice tags are not changed. Only the lane clamps: reconstruction, the
 line buffer and prediction keep the unclamped values, because the encoder predicts from them.
 
-A lane holds three registers in a row: a skid entry, so that the panel's ready acts in the cycle in which it is sampled, a
-clamp stage and the output register. A lane takes the range when the first pixel of a frame moves into its clamp stage. That
-is the first pixel after a core reset, and the first pixel after a pixel tagged as the frame's last. Every pixel of that
-frame is clamped to the value that ``OUTPUT_RANGE`` held in the core cycle of that move, so a frame never carries two ranges.
-A write that takes effect in the same core cycle or later applies from the lane's next frame. Each lane takes the range on
-its own, so one write can reach the two lanes' frames of different numbers. A write made after both lanes' clamp stages have taken the first
-pixel of one panel frame, and before either takes the first pixel of the next, reaches both halves of that next frame.
-Every frame is completed, an aborted one included, so the next frame start always comes.
+A lane holds three registers in a row: a clamp stage, a skid entry, so that the panel's ready acts in the cycle in which it
+is sampled, and the output register. A lane takes the range when it accepts the first pixel of a frame from the output
+sequencer. That is the first pixel after a core reset, and the first pixel after a pixel tagged as the frame's last. Every
+pixel of that frame is clamped to the value that ``OUTPUT_RANGE`` held in the core cycle of that acceptance, so a frame
+never carries two ranges. A write that takes effect in the same core cycle or later applies from the lane's next frame.
+Each lane takes the range on its own, so one write can reach the two lanes' frames of different numbers. A write made
+after both lanes have accepted the first pixel of one panel frame, and before either accepts the first pixel of the next,
+reaches both halves of that next frame. Every frame is completed, an aborted one included, so the next frame start always
+comes.
 
 A core reset sets ``LOW`` to 0 and ``HIGH`` to 1023, which passes every code unchanged. A block whose register is never written
 therefore sends exactly the pixels that release 1.1 sends. The clamp runs from the clamp stage's registers (the pixel and the
-frame's range) to the output register, a cycle of its own. A pixel therefore leaves the lane two core cycles after the lane
-accepts it, one cycle later than in release 1.1, and the output rate is that of release 1.1: the lane takes a pixel in every
-cycle in which the panel takes one. The lane's ready to the output sequencer is the skid entry's registered state, as
-before. The choice of a stage of its own is derived from the routed timing under "Release 1.2 engineering change".
+frame's range) to the skid entry and the output register, a cycle of its own. A pixel therefore leaves the lane two core
+cycles after the lane accepts it, one cycle later than in release 1.1, and the output rate is that of release 1.1: the lane
+takes a pixel in every cycle in which the panel takes one. The lane's ready to the output sequencer comes from the clamp
+stage's and the skid entry's registers, and the panel's ready reaches only the skid entry and the output register, as in
+release 1.1. The choice is derived from the routed timing under "Release 1.2 engineering change".
 
 Status and errors
 -----------------
@@ -796,13 +798,17 @@ levels. After the swap stage the miss was 12.9 ps in ``func`` at SS (the swap st
 endpoints under the 5 ps margin, all on the lanes. To get there the swap stage had swapped 773 cells to SLVT
 (657 in its first round and 116 in its second).
 
-The clamp therefore gets a stage of its own. The lane's three registers are the skid entry, the clamp stage and the
-output register (see "Output range"). The clamp stage takes the pixel that the output register took in release 1.1, from
-the skid entry or straight from the sequencer, with the same select, so the sequencer's paths into the lane keep release
-1.1's length and load. The clamp then runs from registers (the pixel and the frame's range) to the output register, with
-a whole cycle. A pixel leaves the lane one core cycle later than in release 1.1, and the output rate, the port timing and
-the lane's ready to the sequencer (the skid entry's registered state) are those of release 1.1. Each lane holds one more
-pixel. The interface document states the latency.
+The clamp therefore gets a stage of its own. A first version put that stage between the skid entry and the output
+register. Its loads then hung on the panel's ready: in make-6's first ECO run the worst setup path at SS ran from
+``pix0_ready`` through the base's ready gate, the HB4 delay cell that pads that branch for hold (234 ps), and new enables
+with fanouts of 46 and 44, to ``u_engine0.u_output_lane.frame_start``, and missed by 404.0 ps on placement estimates. The
+stage therefore stands ahead of the skid entry (see "Output range"). It takes the pixel from the output sequencer when it
+is empty or when its own pixel moves on, which depends on registers only, and the clamp runs from it to the skid entry and
+the output register with a whole cycle. The panel's ready keeps release 1.1's loads. The lane's ready to the sequencer gains
+one gate (the clamp stage's valid with the skid entry's): on make-6's base the worst SS setup path through the skid
+entry's output, which release 1.1 uses as that ready, has 291.6 ps of slack (to ``u_engine0.u_row_reorder.word_count[1]``).
+A pixel leaves the lane one core cycle later than in release 1.1, and the output rate and the port timing are those of
+release 1.1. Each lane holds one more pixel. The interface document states the latency.
 
 Finding the change
 ~~~~~~~~~~~~~~~~~~
@@ -829,8 +835,8 @@ gate, macro and output port of the synthesized copy, or the stage stops. Sign-of
 
 With the clamp in the output stage, on make-4's database, the difference was 62 new registers, 140 changed register inputs,
 1,322 gates, 120 rewired pins, 20 OR gates among the gates, and no base cell left without a load (make-5). With the clamp
-stage, against the base's synthesized netlist (a trial, ``--keep-unloaded``, before the routed base of make-6 existed), it
-is 150 new registers (``range_low`` and ``range_high``, and in each lane ``frame_start``, ``frame_low``, ``frame_high`` and
+stage in its first version, against the base's synthesized netlist (a trial, ``--keep-unloaded``, before the routed base
+of make-6 existed), it was 150 new registers (``range_low`` and ``range_high``, and in each lane ``frame_start``, ``frame_low``, ``frame_high`` and
 the clamp stage's 44 ``stage_*`` registers), 110 changed register inputs, 1,223 gates, 106 rewired pins, 20 OR extensions,
 22 inputs mended by one net, 191 base cells kept without a load, and no difference on fresh values. The figures on the
 routed base are in the runs record. The match is by function, so the same edits follow from any rebuild of the base.
@@ -898,7 +904,7 @@ Its goals on the frozen figures come from the difference above:
      - base cells are locked during placement
    * - ``nets_rerouted``
      - at most 1,200
-     - with the clamp stage, in the trial against the synthesized base, 315 base nets take new loads and 126 pins leave
+     - with a clamp stage (its first version), in the trial against the synthesized base, 315 base nets take new loads and 126 pins leave
        theirs (with the clamp in the output stage, 190 and 120), plus clock leaves, scan links and their shift enables
        (about 40), about 480 in all, and room for the neighbours that the detailed router moves on the way
 

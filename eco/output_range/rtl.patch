@@ -62,7 +62,7 @@
 +++ b/rtl/output_lane.sv
 @@ -1,8 +1,12 @@
 -// Pixel lane output register with a skid entry, so that the panel's ready acts in the cycle it is sampled.
-+// Pixel lane: a skid entry, so that the panel's ready acts in the cycle it is sampled, a clamp stage and the output
++// Pixel lane: a clamp stage, a skid entry, so that the panel's ready acts in the cycle it is sampled, and the output
 +// register.
  module output_lane (
    input  logic        clk,
@@ -74,95 +74,70 @@
    input  logic        in_valid,
    output logic        in_ready,
    input  logic [29:0] in_data,
-@@ -16,24 +20,31 @@
+@@ -16,19 +20,91 @@
    output logic        frame_done
  );
  
 -  // SKID ENTRY
 -  // The upstream sees only the registered state of the skid entry, so pix_ready reaches no further than this module.
-+  // Three stages: the skid entry, the clamp stage and the output register. The clamp stage gives the clamp a cycle of
-+  // its own, from registers to the output register, so a pixel leaves the lane one cycle later than in release 1.1.
-+  // in_ready is the skid entry's registered state as before, and pix_ready reaches no further than this module.
++  // Three stages: the clamp stage, the skid entry and the output register. The clamp stage gives the clamp a cycle of
++  // its own, from registers to the skid entry and the output register, so a pixel leaves the lane one cycle later than
++  // in release 1.1. The lane's ready comes from the clamp stage's and the skid entry's registered states, and pix_ready
++  // reaches no further than the skid entry and the output register, as before.
  
-   logic        skid_valid;
 +  logic        stage_valid;
-+  logic        port_load;                   // the output register may load
-+  logic        stage_load;                  // the clamp stage may load
-+  logic        take_in;
+   logic        skid_valid;
++  logic        load;                        // the output register may load
++  logic        take_in;                     // the skid entry or the output register takes the clamp stage's pixel
 +
-+  assign port_load  = pix_ready || !pix_valid;
-+  assign stage_load = port_load || !stage_valid;
-+  assign in_ready   = !skid_valid;
-+  assign take_in    = in_valid && !skid_valid;
++  assign load     = pix_ready || !pix_valid;
++  assign in_ready = !stage_valid || !skid_valid;
++  assign take_in  = stage_valid && !skid_valid;
 +
-+  // SKID ENTRY
-+
-   logic [29:0] skid_data;
-   logic [11:0] skid_line;
-   logic        skid_frame_end;
--  logic        take_in;
--  logic        load;
--
--  assign in_ready = !skid_valid;
--  assign take_in = in_valid && !skid_valid;
--  assign load = pix_ready || !pix_valid;
- 
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       skid_valid <= 1'b0;
--    end else if (load) begin
-+    end else if (stage_load) begin
-       skid_valid <= 1'b0;
-     end else if (take_in) begin
-       skid_valid <= 1'b1;
-@@ -48,6 +59,72 @@
-     end
-   end
- 
 +  // CLAMP STAGE
 +
 +  logic [29:0] stage_data;
 +  logic [11:0] stage_line;
 +  logic        stage_frame_end;
-+  logic        stage_take;                  // a pixel moves into the clamp stage
++  logic        accept;                      // the clamp stage takes a pixel from the output sequencer
 +
-+  assign stage_take = stage_load && (skid_valid || take_in);
++  assign accept = in_valid && in_ready;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      stage_valid <= 1'b0;
-+    end else if (stage_load) begin
-+      stage_valid <= skid_valid || take_in;
++    end else if (in_ready) begin
++      stage_valid <= in_valid;
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (stage_load) begin
-+      stage_data      <= skid_valid ? skid_data : in_data;
-+      stage_line      <= skid_valid ? skid_line : in_line;
-+      stage_frame_end <= skid_valid ? skid_frame_end : in_frame_end;
++    if (accept) begin
++      stage_data      <= in_data;
++      stage_line      <= in_line;
++      stage_frame_end <= in_frame_end;
 +    end
 +  end
 +
 +  // FRAME RANGE
-+  // The range is taken when a frame's first pixel moves into the clamp stage and held until the next frame's first pixel
-+  // moves in, so that a register write never splits a frame. Every pixel in the clamp stage belongs to the frame whose
++  // The range is taken when the lane accepts the first pixel of a frame and held until it accepts the next frame's first
++  // pixel, so that a register write never splits a frame. The pixel in the clamp stage always belongs to the frame whose
 +  // range is held.
 +
-+  logic       frame_start;                  // the next pixel into the clamp stage opens a frame
++  logic       frame_start;                  // the next accepted pixel opens a frame
 +  logic [9:0] frame_low;
 +  logic [9:0] frame_high;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      frame_start <= 1'b1;
-+    end else if (stage_take) begin
-+      frame_start <= skid_valid ? skid_frame_end : in_frame_end;
++    end else if (accept) begin
++      frame_start <= in_frame_end;
 +    end
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (stage_take && frame_start) begin
++    if (accept && frame_start) begin
 +      frame_low  <= range_low;
 +      frame_high <= range_high;
 +    end
@@ -185,29 +160,43 @@
 +    end
 +  end
 +
-   // OUTPUT REGISTER
++  // SKID ENTRY
++
+   logic [29:0] skid_data;
+   logic [11:0] skid_line;
+   logic        skid_frame_end;
+-  logic        take_in;
+-  logic        load;
+-
+-  assign in_ready = !skid_valid;
+-  assign take_in = in_valid && !skid_valid;
+-  assign load = pix_ready || !pix_valid;
  
-   logic out_frame_end;
-@@ -55,16 +132,16 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-       pix_valid <= 1'b0;
--    end else if (load) begin
--      pix_valid <= skid_valid || take_in;
-+    end else if (port_load) begin
-+      pix_valid <= stage_valid;
+@@ -42,9 +118,9 @@
+ 
+   always_ff @(posedge clk) begin
+     if (take_in) begin
+-      skid_data      <= in_data;
+-      skid_line      <= in_line;
+-      skid_frame_end <= in_frame_end;
++      skid_data      <= clamped_data;
++      skid_line      <= stage_line;
++      skid_frame_end <= stage_frame_end;
      end
    end
  
+@@ -62,9 +138,9 @@
+ 
    always_ff @(posedge clk) begin
--    if (load) begin
+     if (load) begin
 -      pix_data      <= skid_valid ? skid_data : in_data;
 -      pix_line      <= skid_valid ? skid_line : in_line;
 -      out_frame_end <= skid_valid ? skid_frame_end : in_frame_end;
-+    if (port_load) begin
-+      pix_data      <= clamped_data;
-+      pix_line      <= stage_line;
-+      out_frame_end <= stage_frame_end;
++      pix_data      <= skid_valid ? skid_data : clamped_data;
++      pix_line      <= skid_valid ? skid_line : stage_line;
++      out_frame_end <= skid_valid ? skid_frame_end : stage_frame_end;
      end
    end
  

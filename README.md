@@ -92,12 +92,14 @@ the ECO stage (`eco/output_range/eco.tcl`) edits the base's final database, foun
 final database, and goals on cells added, moved and removed and on nets rerouted. The plan and its derivations are in the
 specification's "Release 1.2 engineering change", and its review in the design review's "Release 1.2 ECO review".
 
-Each lane clamps in a stage of its own, so a pixel leaves the lane one core cycle later than in release 1.1; the output
-rate and the port timing are unchanged. The first build with the clamp in the output stage (run make-5) missed setup at
-SS by 12.9 ps after the swap stage, which decided that cycle, and its sign-off failed on a scan-stitch fault and slew,
-since fixed (runs/runs.rst, make-5). The patched bench passes 18 of 18 items at 2246.7 Mpixel/s (`make eco-bench`, this
-commit's RTL). No sign-off run has yet judged an ECO database with the clamp stage, so release 1.2 is not signed off and
-its row stays in the pending list.
+Each lane clamps in a stage of its own ahead of its skid entry, so a pixel leaves the lane one core cycle later than in
+release 1.1; the output rate and the port timing are unchanged. The first build with the clamp in the output stage (run
+make-5) missed setup at SS by 12.9 ps after the swap stage, which decided that cycle, and its sign-off failed on a
+scan-stitch fault and slew, since fixed. A first clamp stage after the skid entry put the panel's ready onto the new
+enables and read -404 ps on placement estimates (make-6's first ECO run), which moved the stage ahead of the skid entry
+(runs/runs.rst, make-5 and make-6). The patched bench passes 18 of 18 items at 2246.7 Mpixel/s (`make eco-bench` on this
+commit's patches). Until a sign-off run passes on an ECO database of this commit, release 1.2 is not signed off and its
+row stays in the pending list.
 
 ## Targets and results
 
