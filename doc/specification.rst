@@ -833,13 +833,14 @@ synthesis gave them. A base cell that the change leaves with no load (the select
 placement stays frozen whole; the edits list each such cell. The edited netlist is then simulated again on other random values and must give every register, clock
 gate, macro and output port of the synthesized copy, or the stage stops. Sign-off's ``equiv`` proves the result.
 
-With the clamp in the output stage, on make-4's database, the difference was 62 new registers, 140 changed register inputs,
-1,322 gates, 120 rewired pins, 20 OR gates among the gates, and no base cell left without a load (make-5). With the clamp
-stage in its first version, against the base's synthesized netlist (a trial, ``--keep-unloaded``, before the routed base
-of make-6 existed), it was 150 new registers (``range_low`` and ``range_high``, and in each lane ``frame_start``, ``frame_low``, ``frame_high`` and
-the clamp stage's 44 ``stage_*`` registers), 110 changed register inputs, 1,223 gates, 106 rewired pins, 20 OR extensions,
-22 inputs mended by one net, 191 base cells kept without a load, and no difference on fresh values. The figures on the
-routed base are in the runs record. The match is by function, so the same edits follow from any rebuild of the base.
+On make-6's routed base, with the clamp stage ahead of the skid entry, the difference is 150 new registers
+(``range_low`` and ``range_high``, and in each lane ``frame_start``, ``frame_low``, ``frame_high`` and the clamp stage's 44
+``stage_*`` registers), 206 changed register inputs (the lanes' skid and output registers, the read data and the row
+reorder's registers that read the lane's ready), 1,537 gates, 238 rewired pins, 20 OR extensions, 100 inputs mended by one
+net, 241 base cells kept without a load, and no difference on fresh values (``build/eco/output_range/edits.txt``). With the
+clamp in the output stage, on make-4's database, it was 62 registers, 140 changed inputs, 1,322 gates, 120 rewired pins,
+and no base cell left without a load (make-5). The match is by function, so the same edits follow from any rebuild of the
+base.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -893,9 +894,9 @@ Its goals on the frozen figures come from the difference above:
      - goal
      - derivation
    * - ``cells_added``
-     - at most 1,600
-     - 1,373 cells of the difference with the clamp stage (1,384 with the clamp in the output stage), and about 15% more
-       for buffers and hold delay cells on the new paths (make-5 added 9% to its difference)
+     - at most 2,000
+     - 1,687 cells of the difference with the clamp stage ahead of the skid entry (1,384 with the clamp in the output
+       stage), and about 15% more for buffers and hold delay cells on the new paths (make-5 added 9% to its difference)
    * - ``cells_removed``
      - 0
      - base cells left without a load stay in place with their outputs open
@@ -904,9 +905,8 @@ Its goals on the frozen figures come from the difference above:
      - base cells are locked during placement
    * - ``nets_rerouted``
      - at most 1,200
-     - with a clamp stage (its first version), in the trial against the synthesized base, 315 base nets take new loads and 126 pins leave
-       theirs (with the clamp in the output stage, 190 and 120), plus clock leaves, scan links and their shift enables
-       (about 40), about 480 in all, and room for the neighbours that the detailed router moves on the way
+     - on make-6's base, 386 base nets take new loads and 258 pins leave theirs (with the clamp in the output stage, 190
+       and 120), plus clock leaves, scan links and their shift enables (about 40), about 700 in all, and room for the neighbours that the detailed router moves on the way
 
 Every target of the requirements is held on the ECO database as on the base. ``core_clk`` skew is the tightest: it passed
 our own 80 ps bar by 2.0 ps on make-4, and new sinks are the likeliest way to lose it, so new registers only join leaves

@@ -24,7 +24,7 @@ reason = "netlist and logic change with the function (the new register, the clam
 # Goals on the frozen figures, derived in the specification (Release 1.2 engineering change) from the synthesized difference
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 2000
 
 [[goal]]
 figure = "cells_removed"
