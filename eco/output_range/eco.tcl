@@ -492,16 +492,15 @@ for {set round 0} {$round < 5} {incr round} {
   }
   puts "slew and capacitance: [dict size $nets] of their nets hold new cells"
   if {![dict size $nets]} break
+  # Buffers go in first and drive swaps after them, since a buffer inserted after a swap on the database finds the
+  # parasitics out of date (EST-0104 in make-6's ECO run).
+  set swaps {}
   dict for {name net} $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
     if {[dict exists $is_new [$inst getName]]} {
-      set larger [next_drive [$inst getMaster]]
-      if {$larger ne "NULL"} {
-        $inst swapMaster $larger
-        puts "slew: [$inst getName] to [$larger getName]"
-      }
+      lappend swaps $inst
       continue
     }
     set loads {}
@@ -517,6 +516,13 @@ for {set round 0} {$round < 5} {incr round} {
     dict set is_new eco_buffer_$buffers 1
     puts "slew: eco_buffer_$buffers ahead of [llength $loads] new loads of $name"
     incr buffers
+  }
+  foreach inst $swaps {
+    set larger [next_drive [$inst getMaster]]
+    if {$larger ne "NULL"} {
+      $inst swapMaster $larger
+      puts "slew: [$inst getName] to [$larger getName]"
+    }
   }
   estimate_parasitics -placement
 }
