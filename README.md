@@ -78,7 +78,12 @@ whose pins changed and those beside its changed cells, and a swap stage that app
 replace the full-route rounds of eco-3; and two clock gates of engine 0's block buffer take RVT to bring the core_clk skew
 under 80 ps.
 
-The pending list ([signoff/pending](signoff/pending)) holds release 1.2's slack row only (see below); release 1.1's part of it is empty.
+A rebuild of release 1.1's flow from an empty build folder on another AMD EPYC machine (run make-6) equalled make-4
+through the global route and parted in detailed routing. Its sign-off failed on `slack` alone, with hold at FF 0.94 ps
+short on 2 of 38,624 endpoints in both modes (27 passed), and our skew script read 83.5 ps of core_clk skew against
+80 ps; its ECO round left 159 router markers, which sign-off's `routing` and `drc` did not find. So the 3 ps hold margin
+and the skew's 2 ps of room do not cover every rebuild. Release 1.1's flow is left as released; the pending list
+([signoff/pending](signoff/pending)) holds that miss and release 1.2's open slack.
 
 ### Release 1.2 (not signed off)
 
