@@ -102,9 +102,13 @@ release 1.1; the output rate and the port timing are unchanged. The first build 
 make-5) missed setup at SS by 12.9 ps after the swap stage, which decided that cycle, and its sign-off failed on a
 scan-stitch fault and slew, since fixed. A first clamp stage after the skid entry put the panel's ready onto the new
 enables and read -404 ps on placement estimates (make-6's first ECO run), which moved the stage ahead of the skid entry
-(runs/runs.rst, make-5 and make-6). The patched bench passes 18 of 18 items at 2246.7 Mpixel/s (`make eco-bench` on this
-commit's patches). Until a sign-off run passes on an ECO database of this commit, release 1.2 is not signed off and its
-row stays in the pending list.
+(runs/runs.rst, make-5 and make-6). The patched bench passes 18 of 18 items at 2246.7 Mpixel/s (`make eco-bench` on these patches), and the ECO
+configuration's `mutants` (2 of 2, the same two control survivors as release 1.1) and `coverage` (3 of 3) pass on them
+(`signoff run signoff/fonyod_dsc_output_range.toml --only lock,design,mutants,coverage`). CI on the ECO's `lock,design,bench`
+beside release 1.1's checks passed in 13.9 minutes (ci-7, one commit before the clamp stage moved). The ECO stage on
+make-6's base was still in its detailed route when the session's time ran out (runs/runs.rst, make-6), so no ECO database
+of these patches exists yet: release 1.2 is not signed off, its views, checks and `make signoff` from a clean checkout
+have not run, and its slack row stays in the pending list. The runs record lists what the next ECO run must mend.
 
 ## Targets and results
 
