@@ -1,8 +1,9 @@
 """Edits that turn a routed database's netlist into a resynthesized netlist of changed RTL.
 
-Usage: netlist_patch.py [--ignore-port PATTERN]... [--drop-edit N] [--keep-unloaded] BASE.v NEW.v LIBERTY_AND_LEF_FILES... > EDITS
+Usage: netlist_patch.py [--ignore-port PATTERN]... [--drop-edit N] [--keep-unloaded] [--check EDITS] BASE.v NEW.v LIBERTY_AND_LEF_FILES... > EDITS
 
 --drop-edit leaves out the Nth connect edit, as a fault that the final check must find.
+--check runs only the final check, on edits written before, and fails where they differ.
 --keep-unloaded leaves base cells that no longer drive anything in place, listed in the summary, instead of removing
 them, so that no base cell goes.
 
@@ -173,6 +174,88 @@ class Netlist:
                 else:
                     self.outputs.append(bit)
 
+    def support(self, net):
+        """The anchors, ports and open nets in a net's combinational cone, as a bit mask over SOURCES. Two nets of one
+        function have one functional support, and a synthesized net's structural support is that, give or take logic
+        that synthesis left redundant. So a value match between two nets with different supports is refused: it is
+        how a function that differs from another only under a rare condition (a write strobe) shows, where random
+        values cannot tell them apart."""
+        net = self.resolve(net)
+        memo = self.__dict__.setdefault("support_memo", {})
+        if net in memo:
+            return memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                memo[current] = 0
+                stack.pop()
+                continue
+            driver = self.driver.get(current)
+            if driver is None:
+                memo[current] = source_bit(("open", current))
+                stack.pop()
+                continue
+            cell, pin = driver
+            if cell == "<port>":
+                memo[current] = source_bit(("port", pin))
+                stack.pop()
+                continue
+            master, pins = self.cells[cell]
+            kind = base_type(master)
+            if kind.startswith(("TIEHI", "TIELO")):
+                memo[current] = 0
+                stack.pop()
+                continue
+            if is_anchor(master):
+                memo[current] = source_bit(("anchor", cell, pin))
+                stack.pop()
+                continue
+            inputs = [self.resolve(input_net) for input_pin, input_net in pins.items()
+                      if input_pin not in OUTPUT_PINS[master]]
+            waiting = [input_net for input_net in inputs if input_net not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            mask = 0
+            for input_net in inputs:
+                mask |= memo[input_net]
+            memo[current] = mask
+            stack.pop()
+        return memo[net]
+
+    def rare_cone(self, net):
+        """Whether a net's combinational cone holds a net that is 1, or 0, in fewer than RARE patterns (a decode), other
+        than a constant."""
+        net = self.resolve(net)
+        memo = self.__dict__.setdefault("rare_memo", {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            ones = bin(self.value(current)).count("1")
+            own = not RARE <= ones <= PATTERN_BITS - RARE and self.support(current) != 0
+            driver = self.driver.get(current)
+            if own or driver is None or driver[0] == "<port>" or is_anchor(self.cells[driver[0]][0]):
+                memo[current] = own
+                stack.pop()
+                continue
+            master, pins = self.cells[driver[0]]
+            inputs = [self.resolve(input_net) for input_pin, input_net in pins.items()
+                      if input_pin not in OUTPUT_PINS[master]]
+            waiting = [input_net for input_net in inputs if input_net not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            memo[current] = any(memo[input_net] for input_net in inputs)
+            stack.pop()
+        return memo[net]
+
     def resolve(self, net):
         while net in self.alias:
             net = self.alias[net]
@@ -222,6 +305,14 @@ class Netlist:
 
 
 SALT = [""]
+SOURCES = {}
+
+
+def source_bit(key):
+    """One bit for each anchor output, port and open net, by the same key in both netlists."""
+    if key not in SOURCES:
+        SOURCES[key] = len(SOURCES)
+    return 1 << SOURCES[key]
 
 
 def random_value(key):
@@ -234,6 +325,16 @@ def random_value(key):
     middle = ((1 << (2 * third)) - 1) ^ low
     high = MASK ^ low ^ middle
     return (words[0] & low) | (words[0] & words[1] & words[2] & middle) | ((words[0] | words[1] | words[2]) & high)
+
+
+def unlike(one, one_net, other, other_net):
+    """Whether two nets with equal values may still be different functions: their supports differ and a cone holds a
+    rare net. Random values cannot tell a function from one that differs under a rare condition (the base's reset net
+    from the new "reset or write of 0x028"), but the condition's inputs show in the support. Supports also differ
+    where a synthesis left an input redundant, which is common in datapaths, so a difference alone is not judged."""
+    if one.support(one_net) == other.support(other_net):
+        return False
+    return one.rare_cone(one_net) or other.rare_cone(other_net)
 
 
 def base_type(master):
@@ -280,6 +381,43 @@ def check_edits(base, new, edits):
                 edited.driver[net] = (name, pin)
             else:
                 edited.loads[net].append((name, pin))
+    # Inputs whose cone the edits reach: only there is a support that differs judged, since the two syntheses differ
+    # in redundant inputs of unchanged logic (219 inputs of the dequantizer and the entropy decoder's aligner).
+    touched_cells = {edit.split()[1] for edit in edits if edit.split()[0] in ("cell", "register", "connect", "disconnect")}
+    reached = {}
+
+    def reaches_edit(net):
+        net = edited.resolve(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in reached:
+                stack.pop()
+                continue
+            driver = edited.driver.get(current)
+            if driver is None or driver[0] == "<port>":
+                reached[current] = False
+                stack.pop()
+                continue
+            master, pins = cells[driver[0]]
+            if driver[0] in touched_cells:
+                reached[current] = True
+                stack.pop()
+                continue
+            if is_anchor(master):
+                reached[current] = False
+                stack.pop()
+                continue
+            inputs = [edited.resolve(input_net) for input_pin, input_net in pins.items()
+                      if input_pin not in OUTPUT_PINS[master]]
+            waiting = [input_net for input_net in inputs if input_net not in reached]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            reached[current] = any(reached[input_net] for input_net in inputs)
+            stack.pop()
+        return reached[net]
+
     SALT[0] = "check"
     edited.simulate()
     new.simulate()
@@ -295,10 +433,14 @@ def check_edits(base, new, edits):
                 differences.append(f"{name}.{pin} not connected")
             elif edited.value(cells[name][1][pin]) != new.value(net):
                 differences.append(f"{name}.{pin}")
+            elif (name in touched_cells or reaches_edit(cells[name][1][pin])) and unlike(edited, cells[name][1][pin], new, net):
+                differences.append(f"{name}.{pin} support")
     for port in new.outputs:
         if not any(fnmatch.fnmatchcase(port, pattern) for pattern in IGNORED_PORTS):
             if edited.value(port) != new.value(port):
                 differences.append(port)
+            elif reaches_edit(port) and unlike(edited, port, new, port):
+                differences.append(f"{port} support")
     return differences
 
 
@@ -306,7 +448,12 @@ def main():
     arguments = sys.argv[1:]
     drop = None
     keep_unloaded = False
-    while arguments[0] in ("--ignore-port", "--drop-edit", "--keep-unloaded"):
+    check_only = None
+    while arguments[0] in ("--ignore-port", "--drop-edit", "--keep-unloaded", "--check"):
+        if arguments[0] == "--check":
+            check_only = arguments[1]
+            arguments = arguments[2:]
+            continue
         if arguments[0] == "--keep-unloaded":
             keep_unloaded = True
             arguments = arguments[1:]
@@ -326,6 +473,15 @@ def main():
     new = Netlist(new_path)
     base_values = base.simulate()
     new.simulate()
+    if check_only is not None:
+        edits = [line.strip() for line in open(check_only) if line.strip() and not line.startswith("#")]
+        differences = check_edits(base, new, edits)
+        print(f"# differences after the edits, on fresh random values {len(differences)}")
+        for difference in differences[:50]:
+            print(f"# differs {difference}")
+        if differences:
+            raise SystemExit(f"netlist_patch: {len(differences)} inputs differ from the new netlist after the edits")
+        return
 
     # Nets of the new netlist that depend on a new register are never taken from the base, even where the random
     # patterns did not tell them apart.
@@ -369,8 +525,16 @@ def main():
             continue
         driver = base.driver.get(net)
         rooted = driver is not None and (driver[0] == "<port>" or not is_buffer(base.cells[driver[0]][0]))
-        if value not in by_value or (rooted and not by_value[value][1]):
-            by_value[value] = (net, rooted)
+        by_value.setdefault(value, []).append((not rooted, net))
+    for candidates in by_value.values():
+        candidates.sort(key=lambda candidate: candidate[0])
+
+    def match(net, value):
+        """The base net, rooted first, with this value on every pattern and not unlike the new net, or None."""
+        for _, candidate in by_value.get(value, ()):
+            if not unlike(base, candidate, new, net):
+                return candidate
+        return None
 
     edits = []
     copied = {}
@@ -392,17 +556,19 @@ def main():
                 copied[net] = target
             return copied[net]
         value = new.value(net)
-        if value in by_value and not depends_on_new(net):
-            return by_value[value][0]
+        found = None if depends_on_new(net) else match(net, value)
+        if found:
+            return found
         if net in copied:
             return copied[net]
         # The base may hold the same function in the other polarity, which one inverter turns round.
-        if value ^ MASK in by_value and not depends_on_new(net):
+        found = None if depends_on_new(net) else match(net, value ^ MASK)
+        if found:
             name = fresh("cell_")
             target = fresh("net_")
             edits.append(f"net {target}")
             edits.append(f"cell {name} {INVERTER}")
-            edits.append(f"connect {name} A {by_value[value ^ MASK][0]}")
+            edits.append(f"connect {name} A {found}")
             edits.append(f"connect {name} Y {target}")
             copied[net] = target
             return target
@@ -469,7 +635,7 @@ def main():
             return 0
         seen.add(net)
         value = new.value(net)
-        if (value in by_value or value ^ MASK in by_value) and not depends_on_new(net):
+        if not depends_on_new(net) and (match(net, value) or match(net, value ^ MASK)):
             return 0
         driver = new.driver.get(net)
         if not driver or driver[0] == "<port>" or is_anchor(new.cells[driver[0]][0]):
@@ -651,7 +817,8 @@ def main():
     def patch_pin(cell, pin, new_net):
         """Make a base cell's input carry the new netlist's net, rewiring the base's own gates where they serve."""
         base_net = base.resolve(base.cells[cell][1][pin])
-        if base.value(base_net) == new.value(new_net) and not depends_on_new(new_net):
+        if (base.value(base_net) == new.value(new_net) and not unlike(base, base_net, new, new_net)
+                and not depends_on_new(new_net)):
             return
         new_net = new.resolve(new_net)
         source = new.driver.get(new_net)
