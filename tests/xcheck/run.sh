@@ -28,6 +28,9 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+# The folder is named from here on by its absolute path, since the compile runs in the source folder.
+out=$(realpath -m "$out")
+
 # TOOLS AND SOURCES
 for tool in iverilog vvp python3 patch timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
@@ -44,7 +47,7 @@ mkdir -p $out || fail "cannot create $out"
 # A patch is applied to a copy of the sources, so the checkout stays as it is.
 source_dir=$PWD
 if [ ${#patches[@]} -gt 0 ]; then
-  source_dir=$PWD/$out/source
+  source_dir=$out/source
   mkdir -p $source_dir
   cp --parents $files $source_dir
   for patch_file in "${patches[@]}"; do
@@ -55,7 +58,7 @@ fi
 
 # COMPILE
 echo "xcheck: $(iverilog -V 2>&1 | head -n 1)"
-(cd $source_dir && iverilog -g2012 -o $OLDPWD/$out/xcheck.vvp -s xcheck_tb $files) > $out/compile.log 2>&1
+(cd $source_dir && iverilog -g2012 -o $out/xcheck.vvp -s xcheck_tb $files) > $out/compile.log 2>&1
 if [ $? -ne 0 ]; then
   grep -v 'sorry: constant selects' $out/compile.log | grep -E 'error|sorry' | sort -u | head -n 20
   fail "iverilog could not build the simulation, see $out/compile.log"
