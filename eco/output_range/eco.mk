@@ -55,7 +55,11 @@ ECO_CELLS    = $(ECO_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ECO_LEF
                $(ECO_LEF)/fakeram_256x128.lef \
                $(foreach family,AO OA INVBUF SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(ECO_LIBERTY)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz))) \
                $(foreach vt,LVT RVT SLVT,$(ECO_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-ECO_MAKE     = $(MAKE) ECO_SUBMAKE=1 FLOW_OUT=$(ECO_OUT) VIEW_CHECK=$(ECO_BUILD)/view_check -o $(ECO_OUT)/5_3_eco.odb
+# The flow's stages after the ECO's route run from a copy of release 1.1's stage scripts with one patch (swap.patch):
+# the swap stage makes no clock swaps, since the ECO keeps the frozen clock tree.
+ECO_BACKEND  = $(ECO_BUILD)/backend
+ECO_MAKE     = $(MAKE) ECO_SUBMAKE=1 FLOW_OUT=$(ECO_OUT) VIEW_CHECK=$(ECO_BUILD)/view_check BACKEND_DIR=$(ECO_BACKEND) \
+               FLOW_DIR=$(ECO_BACKEND) -o $(ECO_OUT)/5_3_eco.odb
 
 .PHONY: eco-edits eco-stage eco-final eco-views eco-checks eco-signoff eco-picture
 
@@ -90,14 +94,18 @@ eco-stage: $(ECO_OUT)/5_3_eco.odb
 # SWAPS AND FINISH
 # The base's swap stage mends what the ECO's re-route left under the margins, and its finish stage fills, streams and
 # extracts, each on the ECO's folder.
-eco-final: $(ECO_OUT)/5_3_eco.odb
+$(ECO_BACKEND)/backend.mk: $(wildcard $(PROJECT_ROOT)/flow/*) $(ECO_DIR)/swap.patch
+	rm -rf $(ECO_BACKEND) && mkdir -p $(ECO_BACKEND) && cp -R $(PROJECT_ROOT)/flow/. $(ECO_BACKEND)/
+	patch -p2 --no-backup-if-mismatch -d $(ECO_BACKEND) < $(ECO_DIR)/swap.patch
+
+eco-final: $(ECO_OUT)/5_3_eco.odb $(ECO_BACKEND)/backend.mk
 	$(ECO_MAKE) $(ECO_OUT)/6_final.odb
 
 # VIEWS AND OWN CHECKS ON THE ECO DATABASE
-eco-views:
+eco-views: $(ECO_BACKEND)/backend.mk
 	$(ECO_MAKE) views
 
-eco-checks:
+eco-checks: $(ECO_BACKEND)/backend.mk
 	rm -f $(ECO_BUILD)/checks_failed.txt
 	$(ECO_MAKE) backend-checks || echo backend-checks >> $(ECO_BUILD)/checks_failed.txt
 	cd $(PROJECT_ROOT) && tests/scan_shift/run.sh --db $(ECO_OUT)/6_final.odb --out $(ECO_BUILD)/scan_shift || \
@@ -107,7 +115,7 @@ eco-checks:
 	$(ECO_MAKE) -j2 view-check || echo view-check >> $(ECO_BUILD)/checks_failed.txt
 	@if [ -s $(ECO_BUILD)/checks_failed.txt ]; then echo "eco-checks: failed:" $$(cat $(ECO_BUILD)/checks_failed.txt); exit 1; fi
 
-eco-picture:
+eco-picture: $(ECO_BACKEND)/backend.mk
 	$(ECO_MAKE) picture
 
 # SIGN-OFF OF THE ECO

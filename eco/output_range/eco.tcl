@@ -330,6 +330,8 @@ foreach inst [$block getInsts] {
 set leaf_report [open $flow_out/reports/output_range_leaves.txt w]
 # Six new sinks at most on one leaf, so that no leaf's delay moves much
 set leaf_loads {}
+set leaf_registers {}
+set clock_copy {}
 puts $leaf_report [format "common core_clk arrival at SS %.1f ps" $common]
 foreach register $registers {
   lassign [xy $register] x y
@@ -350,10 +352,86 @@ foreach register $registers {
     error "clock: no register tree leaf within 100 um of [$register getName]"
   }
   lassign $best inst net arrival
-  [$register findITerm CLK] connect $net
+  dict lappend leaf_registers [$net getName] $register
   dict incr leaf_loads [$net getName]
   puts $leaf_report [format "%s %s %.1f ps (beside %s)" [$register getName] [$net getName] $arrival [$inst getName]]
 }
+
+# The new registers of each chosen leaf hang on a copy of that leaf's buffer, driven from the same net and standing on
+# the new register nearest their centre, as the base's own flow splits a leaf for clock slew. The base's leaf nets
+# keep their sinks and wires: on make-6's eighth ECO run, where new registers joined them and they were routed again,
+# clock-pin slew at SS rose by 20 to 64 ps on 19 leaves, and at TT 73 pins broke the 60 ps limit (100 ps at worst,
+# against 59.2 ps on the base). The copy's size is the one whose sinks' slow-corner arrival on the placement estimates
+# lies nearest that of the leaf's own sinks.
+set clock_copies 0
+dict for {leaf_name members} $leaf_registers {
+  set leaf [$block findNet $leaf_name]
+  set original [[$leaf getFirstOutput] getInst]
+  set name eco_clock_$clock_copies
+  set copy [odb::dbInst_create $block [$original getMaster] $name]
+  set cx [mean [lmap member $members {lindex [xy $member] 0}]]
+  set cy [mean [lmap member $members {lindex [xy $member] 1}]]
+  set nearest [lindex [lsort -real -index 1 [lmap member $members {
+    lassign [xy $member] mx my
+    list $member [expr {hypot($mx - $cx, $my - $cy)}]}]] 0 0]
+  $copy setLocation {*}[$nearest getLocation]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$original findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  if {[$leaf getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$leaf getNonDefaultRule]
+  }
+  [$copy findITerm Y] connect $copy_net
+  foreach member $members {
+    [$member findITerm CLK] connect $copy_net
+  }
+  dict set is_new $name 1
+  dict set clock_copy $name [list $copy $leaf $members]
+  incr clock_copies
+}
+place_new_cells
+estimate_parasitics -placement
+update_arrivals
+set sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set targets {}
+set best {}
+dict for {name entry} $clock_copy {
+  lassign $entry copy leaf members
+  dict set targets $name [mean [lmap iterm [net_sinks $leaf] {sink_arrival $iterm}]]
+}
+# Each size is tried on every copy at once, since the copies share no net but their parents'.
+foreach size $sizes {
+  dict for {name entry} $clock_copy {
+    set copy [lindex $entry 0]
+    set master [$db findMaster ${size}_[regsub {^.*_(ASAP7_75t_[A-Z]+)$} [[$copy getMaster] getName] {\1}]]
+    if {$master eq "NULL"} {
+      error "clock: no $size in the flavour of $name"
+    }
+    $copy swapMaster $master
+  }
+  estimate_parasitics -placement
+  update_arrivals
+  dict for {name entry} $clock_copy {
+    lassign $entry copy leaf members
+    set arrival [mean [lmap member $members {sink_arrival [$member findITerm CLK]}]]
+    set target [dict get $targets $name]
+    if {![dict exists $best $name] || abs($arrival - $target) < abs([lindex [dict get $best $name] 1] - $target)} {
+      dict set best $name [list [$copy getMaster] $arrival]
+    }
+  }
+}
+dict for {name entry} $clock_copy {
+  lassign $entry copy leaf members
+  lassign [dict get $best $name] master arrival
+  $copy swapMaster $master
+  puts $leaf_report [format "%s %s on the net of %s, %d new registers, %.1f ps at SS against the leaf's %.1f ps, on estimates" \
+                       $name [$master getName] [[[$leaf getFirstOutput] getInst] getName] [llength $members] $arrival \
+                       [dict get $targets $name]]
+}
+estimate_parasitics -placement
+update_arrivals
+puts "clock: $clock_copies leaf copies for the new registers"
 close $leaf_report
 
 # SCAN
@@ -426,6 +504,26 @@ foreach inst $new_cells {
 }
 estimate_parasitics -placement
 
+# A BUFx4 at a location for the given loads of a net, named as given. insert_buffer keeps no name of ours where it
+# has one load pin (RSZ-0069), so the new cell is found as the loads' driver and renamed.
+proc named_buffer {net iterms name location} {
+  global block is_new
+  set loads [lmap iterm $iterms {string cat [regsub -all {\\} [[$iterm getInst] getName] {}] / [[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [regsub -all {\\} [$net getName] {}] -load_pins $loads \
+    -buffer_name $name -net_name ${name}_net -location $location
+  set inst [[[lindex $iterms 0] getNet] getFirstOutput]
+  if {$inst eq "NULL" || [[[$inst getInst] getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
+    error "far loads: no new buffer found ahead of [lindex $loads 0]"
+  }
+  set inst [$inst getInst]
+  if {[$inst getName] ne $name} {
+    $inst rename $name
+  }
+  dict set is_new $name 1
+  return $inst
+}
+set far_repeaters 0
+
 # FAR LOADS
 # A new net whose loads stand far from its driver (the range registers feed both lanes) gets a buffer for each group of
 # far loads, placed among them: loads more than 60 um from the driver, grouped in squares of 60 um.
@@ -446,14 +544,23 @@ foreach net [$block getNets] {
     set cx [mean [lmap iterm $iterms {lindex [xy [$iterm getInst]] 0}]]
     set cy [mean [lmap iterm $iterms {lindex [xy [$iterm getInst]] 1}]]
     set name eco_far_$far_buffers
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [regsub -all {\\} [$net getName] {}] \
-      -load_pins [lmap iterm $iterms {string cat [regsub -all {\\} [[$iterm getInst] getName] {}] / [[$iterm getMTerm] getName]}] \
-      -buffer_name $name -net_name ${name}_net -location [list $cx $cy]
-    dict set is_new $name 1
+    set buffer [named_buffer $net $iterms $name [list $cx $cy]]
     incr far_buffers
+    # Repeaters every 70 um at most on the straight way back to the driver: a far buffer alone left the whole wire
+    # on the driver, and on make-6's eighth ECO run the range registers drove 330 um to each lane with 667 ps of
+    # slew at SS (at most 320).
+    for {set repeat 0} {1} {incr repeat} {
+      lassign [xy $buffer] bx by
+      set distance [expr {hypot($dx - $bx, $dy - $by)}]
+      if {$distance <= 70.0} break
+      set fraction [expr {70.0 / $distance}]
+      set buffer [named_buffer $net [list [$buffer findITerm A]] ${name}_r$repeat \
+                    [list [expr {$bx + ($dx - $bx) * $fraction}] [expr {$by + ($dy - $by) * $fraction}]]]
+      incr far_repeaters
+    }
   }
 }
-puts "far loads: $far_buffers buffers"
+puts "far loads: $far_buffers buffers and $far_repeaters repeaters"
 estimate_parasitics -placement
 
 # FANOUT
@@ -605,7 +712,8 @@ set drive_slew 110.0
 for {set round 0} {$round < 4} {incr round} {
   set weak {}
   foreach inst [$block getInsts] {
-    if {![dict exists $is_new [$inst getName]] || [string match HB* [[$inst getMaster] getName]]} continue
+    if {![dict exists $is_new [$inst getName]] || [string match HB* [[$inst getMaster] getName]] ||
+        [string match eco_clock_* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       set pin [get_pins -quiet "[regsub -all {\\} [$inst getName] {}]/[[$iterm getMTerm] getName]"]
