@@ -196,7 +196,7 @@ Release 1.2 ECO review
 ----------------------
 
 The ECO plan in the specification ("Release 1.2 engineering change") was read against the requirements alone, with no other
-document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run, rows E12 to E15 from make-6's first ECO runs, and rows E16 to E20 from make-6's fourth and later ECO runs.
+document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run, rows E12 to E15 from make-6's first ECO runs, rows E16 to E20 from make-6's fourth and later ECO runs, and rows E21 to E25 from its eighth.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +358,45 @@ document and no source, and each failing case below was worked through the plan.
        first pass left 6,177 and the second 710.
      - The wires go before the global route. The route is a session of its own on the placed database.
      - the router's marker counts in ``eco_route.log``; sign-off's ``routing`` and ``drc``
+   * - E21
+     - high
+     - Found by make-6's eighth ECO run (``equiv``, ``gatesim``, ``rtl``). The synthesized net "core reset, or a write of
+       ``0x028``" has the core reset net's values on every random pattern, since the write strobe is never hit, and the
+       tool took the base's reset net for it: ``range_high`` was never written. E1's rule judges a net's own values, not
+       how rarely two nets differ, and the tool's final check missed it the same way.
+     - Each net carries its support (the registers, ports and macro outputs in its cone). Equal values are not matched
+       where the supports differ and either cone holds a rare net; the final check compares supports too where the edits
+       reach an input's cone. Supports alone would not serve: 219 unchanged register inputs differ in support between the
+       two syntheses with equal function.
+     - the tool's ``--check`` on the eighth run's edits, which fails on exactly the ten ``range_high`` inputs; ``equiv``,
+       ``gatesim`` and ``rtl`` on the ECO database
+   * - E22
+     - high
+     - Found by a probe on make-6's eighth ECO run. The new registers joined base leaves, which the ECO then routed again:
+       clock-pin slew at SS rose by 20 to 64 ps on 19 of those leaves (``clknet_leaf_160``, 36 to 100 ps, with 32 ps of
+       wire delay over 25 um), and 73 pins broke the 60 ps limit at TT, where the base's worst is 59.2 ps.
+     - The new registers of each chosen leaf hang on a copy of its buffer, driven from the same net and sized so that
+       their SS arrival on the estimates is nearest the leaf's, as the base's flow splits a leaf for slew. Base leaves keep
+       their sinks and wires; the parents take one load more each. The copies are listed under the frozen exceptions.
+     - the stage's leaf report; sign-off's ``clocks`` and ``frozen``; our skew script on the ECO database
+   * - E23
+     - medium
+     - Found by a probe on make-6's eighth ECO run. A far buffer stood among the far loads, so the range registers still
+       drove the whole way to it: 330 um, 667 ps of slew at SS, on 111 pins over the limit. insert_buffer also kept none of
+       the stage's names where a net had one load (RSZ-0069), so the far buffers were renamed as repair cells.
+     - Repeaters every 70 um at most on the straight way back to the driver, and each inserted cell is found as its
+       loads' driver and named.
+     - the stage's far-load line; sign-off's ``electrical``
+   * - E24
+     - medium
+     - Found by make-6's eighth ECO run (``frozen``). The base's swap stage, run on the ECO's folder, held back early sinks
+       by taking three core_clk leaf buffers from SLVT to LVT, a change to the frozen clock tree.
+     - The ECO runs the stages after its route from a copy of the base's stage scripts with one patch, which leaves the
+       clock swaps out; the base's flow is unchanged.
+     - the swap stage's ``clock_swaps`` line on the ECO folder; sign-off's ``frozen``
+   * - E25
+     - low
+     - Found by make-6's eighth ECO run. The four-state check failed without running on the ECO, because its compile step
+       wrote to a path made from the working folder and an absolute ``--out``.
+     - The output folder is made absolute once, and every step names it so.
+     - ``tests/xcheck/run.sh --patch eco/output_range/rtl.patch`` with an absolute and with a relative ``--out``

@@ -818,7 +818,13 @@ differently, so the two netlists are matched by function, not by name: registers
 their names and are simulated on the same random values (16,384 patterns, a third drawn evenly, a third mostly 0 and a
 third mostly 1, so that a ten-bit address decode is hit in about one pattern in 190), and a net whose values match a base
 net is taken from the base. A value that is 1, or 0, in fewer than 256 patterns is never matched, because two different
-functions can agree on every pattern only where a condition is rare, and its logic is copied instead. A register input whose values differ, or that depends on a new register, is patched in one of three ways, in
+functions can agree on every pattern only where a condition is rare, and its logic is copied instead. A rare condition
+can also hide inside a net that is not rare itself: the synthesized "core reset, or a write of ``0x028``" reads like the
+base's core reset net on every pattern, since the write strobe is never hit, and make-6's eighth ECO run took one for the
+other, so that ``range_high`` was never written. So each net also carries its support, the registers, ports and macro
+outputs in its cone, and two nets with equal values are not matched where their supports differ and either cone holds a
+rare net. Supports alone are not compared, since the two syntheses leave different redundant inputs in unchanged logic (219
+register inputs of the dequantizer and the entropy decoder's aligner differ in support with equal function). A register input whose values differ, or that depends on a new register, is patched in one of three ways, in
 this order:
 
 - the new function only adds ones to the old one (the read path, since ``0x028`` read 0): an OR gate at the register input,
@@ -831,12 +837,16 @@ Copied logic stops at every net that the base already has, in either polarity. N
 synthesis gave them. A base cell that the change leaves with no load (the select that fed the output register in release
 1.1, now copied ahead of the clamp stage) stays where it is with its output open, so that no base cell goes and the
 placement stays frozen whole; the edits list each such cell. The edited netlist is then simulated again on other random values and must give every register, clock
-gate, macro and output port of the synthesized copy, or the stage stops. Sign-off's ``equiv`` proves the result.
+gate, macro and output port of the synthesized copy, with the same support where the edits reach its cone, or the stage
+stops (on the eighth run's edits this check names the ten ``range_high`` inputs). Sign-off's ``equiv`` proves the result.
+A register input that the edits do not reach is compared by values alone, so a base register whose next state changes
+only under a rare condition would be found by ``equiv`` and not here.
 
 On make-6's routed base, with the clamp stage ahead of the skid entry, the difference is 150 new registers
 (``range_low`` and ``range_high``, and in each lane ``frame_start``, ``frame_low``, ``frame_high`` and the clamp stage's 44
 ``stage_*`` registers), 206 changed register inputs (the lanes' skid and output registers, the read data and the row
-reorder's registers that read the lane's ready), 1,537 gates, 238 rewired pins, 20 OR extensions, 100 inputs mended by one
+reorder's registers that read the lane's ready), 1,547 gates (1,537 before the support rule, whose ten more are the
+write of ``range_high``), 238 rewired pins, 20 OR extensions, 100 inputs mended by one
 net, 241 base cells kept without a load, and no difference on fresh values (``build/eco/output_range/edits.txt``). With the
 clamp in the output stage, on make-4's database, it was 62 registers, 140 changed inputs, 1,322 gates, 120 rewired pins,
 and no base cell left without a load (make-5). The match is by function, so the same edits follow from any rebuild of the
@@ -851,11 +861,17 @@ Placement, clock and scan
   sites, and no base cell moves. Fill is placed again at the finish.
 - A new load on a base net that a buffer tree spreads (the core reset, say) joins the branch whose driver stands nearest.
 - A new net with loads more than 60 um from its driver (each range register feeds both lanes) gets a buffer for each
-  60 um square of far loads, placed among them.
-- Each new register hangs on a ``core_clk`` leaf net of a base register within 25 um that is clocked straight from the
+  60 um square of far loads, placed among them, and repeaters every 70 um at most on the straight way back to the driver
+  (make-6's eighth ECO run had the far buffer alone: the range registers drove 330 um of wire, 667 ps of slew at SS).
+- Each new register is given a ``core_clk`` leaf of a base register within 25 um that is clocked straight from the
   register tree (not behind a clock gate and not in an offset group): of those, the leaf whose SS arrival lies nearest the
-  common arrival, with at most six new sinks on one leaf. No clock buffer is added. The leaves and their arrivals are
-  listed in the stage's report.
+  common arrival, with at most six new registers to one leaf. The new registers of a leaf hang on a copy of that leaf's
+  buffer (``eco_clock_*``), driven from the same net and standing among them, as the base's own flow splits a leaf for
+  clock slew; its size, from BUFx4 to BUFx24 in the leaf's flavour, is the one whose sinks' SS arrival on the placement
+  estimates lies nearest that of the leaf's own sinks. So no base leaf gains a sink or loses its wires. (In make-6's eighth
+  ECO run the new registers joined the leaves themselves, which were then routed again: clock-pin slew at SS rose by 20
+  to 64 ps on 19 leaves, and at TT 73 pins broke the 60 ps limit, against 59.2 ps at worst on the base.) The leaves, the
+  copies and their arrivals are listed in the stage's report.
 - The new registers are scan flops (SDFH of the synthesized drive and flavour). Each group (the register file's 20 and
   each lane's 65) is stitched, nearest first, into the core-clock chain at the link between two base registers closest to
   the group, with the shift enable of that link. The scan shift simulation runs through every chain.
@@ -881,7 +897,9 @@ alone. Setup repair of the new logic then sizes and swaps flavours only. Delay c
 margin at FF, with 4 ps to spare, on paths through new cells, and at every base endpoint under 5 ps at FF on the base's own
 extraction, read before any edit (make-6's base missed hold at FF by 0.94 ps at one register, which its swap stage did not
 mend). Then come the base's swap stage (threshold-voltage swaps on the
-routed wires, judged in one-corner sessions) and its finish stage (fill, GDS, SPEF) on the ECO's own folder
+routed wires, judged in one-corner sessions), from a copy of the base's stage scripts with one patch
+(``eco/output_range/swap.patch``) that leaves out its clock swaps, since the ECO keeps the clock tree (in make-6's eighth
+ECO run they took three leaf buffers from SLVT to LVT, which ``frozen`` reported), and its finish stage (fill, GDS, SPEF) on the ECO's own folder
 (``build/eco/output_range/flow``). The hand-off views, the view check, the scan shift simulation and our own clock and area
 scripts then run on the ECO database.
 
@@ -892,7 +910,7 @@ The ECO's configuration (``signoff/fonyod_dsc_output_range.toml``) includes the 
 model and bench, and compares the ECO database with release 1.1's final database in ``[frozen]``: ports, pins, pin order,
 outline, placement and the clock tree are kept. The netlist and its logic change by design, and the base layers change where
 new cells and their wires go. The new registers are new clock sinks and are listed as exceptions (``range_*``, and in
-each lane ``frame_*`` and ``stage_*``). The other new cells are named ``eco_*`` and change no kept kind, so they are not
+each lane ``frame_*`` and ``stage_*``), as are the copies of leaf buffers that clock them (``eco_clock_*``). The other new cells are named ``eco_*`` and change no kept kind, so they are not
 listed: an exception that matches no change fails.
 
 Its goals on the frozen figures come from the difference above:
@@ -904,9 +922,11 @@ Its goals on the frozen figures come from the difference above:
      - goal
      - derivation
    * - ``cells_added``
-     - at most 2,000
-     - 1,687 cells of the difference with the clamp stage ahead of the skid entry (1,384 with the clamp in the output
-       stage), and about 15% more for buffers and hold delay cells on the new paths (make-5 added 9% to its difference)
+     - at most 2,200
+     - 1,697 cells of the difference with the clamp stage ahead of the skid entry (1,384 with the clamp in the output
+       stage), about 15% more for buffers and hold delay cells on the new paths (make-5 added 9% to its difference), and
+       about 130 repeaters and leaf copies (100 repeaters and 27 copies in the stage's placement of make-6's ninth ECO run,
+       counted before its route; the goal was 2,000 before these were added)
    * - ``cells_removed``
      - 0
      - base cells left without a load stay in place with their outputs open
