@@ -55,8 +55,9 @@ ECO_CELLS    = $(ECO_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ECO_LEF
                $(ECO_LEF)/fakeram_256x128.lef \
                $(foreach family,AO OA INVBUF SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(ECO_LIBERTY)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_2*.lib.gz))) \
                $(foreach vt,LVT RVT SLVT,$(ECO_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-# The flow's stages after the ECO's route run from a copy of release 1.1's stage scripts with one patch (swap.patch):
-# the swap stage makes no clock swaps, since the ECO keeps the frozen clock tree.
+# The flow's stages after the ECO's route run from a copy of release 1.1's stage scripts with two patches: the swap
+# stage makes no clock swaps, since the ECO keeps the frozen clock tree (swap.patch), and the finish stage takes the
+# database named in FINISH_INPUT, the ECO's late hold repair (finish.patch).
 ECO_BACKEND  = $(ECO_BUILD)/backend
 ECO_MAKE     = $(MAKE) ECO_SUBMAKE=1 FLOW_OUT=$(ECO_OUT) VIEW_CHECK=$(ECO_BUILD)/view_check BACKEND_DIR=$(ECO_BACKEND) \
                FLOW_DIR=$(ECO_BACKEND) -o $(ECO_OUT)/5_3_eco.odb
@@ -94,18 +95,43 @@ eco-stage: $(ECO_OUT)/5_3_eco.odb
 # SWAPS AND FINISH
 # The base's swap stage mends what the ECO's re-route left under the margins, and its finish stage fills, streams and
 # extracts, each on the ECO's folder.
-$(ECO_BACKEND)/backend.mk: $(wildcard $(PROJECT_ROOT)/flow/*) $(ECO_DIR)/swap.patch
-	rm -rf $(ECO_BACKEND) && mkdir -p $(ECO_BACKEND) && cp -R $(PROJECT_ROOT)/flow/. $(ECO_BACKEND)/
-	patch -p2 --no-backup-if-mismatch -d $(ECO_BACKEND) < $(ECO_DIR)/swap.patch
+# The copy keeps the flow files' dates (cp -p), and a stamp of its own marks it done.
+$(ECO_BACKEND)/patched: $(wildcard $(PROJECT_ROOT)/flow/*) $(ECO_DIR)/swap.patch $(ECO_DIR)/finish.patch
+	rm -rf $(ECO_BACKEND) && mkdir -p $(ECO_BACKEND) && cp -Rp $(PROJECT_ROOT)/flow/. $(ECO_BACKEND)/
+	for patch in swap finish; do patch -p2 --no-backup-if-mismatch -d $(ECO_BACKEND) < $(ECO_DIR)/$$patch.patch || exit 1; done
+	touch $@
 
-eco-final: $(ECO_OUT)/5_3_eco.odb $(ECO_BACKEND)/backend.mk
-	$(ECO_MAKE) $(ECO_OUT)/6_final.odb
+# LATE HOLD REPAIR
+# Delay cells at the register inputs that the swap stage left under the hold margin, placed and routed on the swapped
+# database (eco_hold.tcl); the finish stage then takes its database.
+$(ECO_OUT)/5_5_hold.odb: $(ECO_OUT)/5_4_swap.odb $(ECO_DIR)/eco_hold.tcl
+	cd $(PROJECT_ROOT) && FLOW_OUT=$(ECO_OUT) PROJECT_ROOT=$(PROJECT_ROOT) STAGE_LOG=$(ECO_OUT)/logs/eco_hold.log \
+	openroad -no_init -threads 8 -exit $(ECO_DIR)/eco_hold.tcl > $(ECO_OUT)/logs/eco_hold.log 2>&1 || \
+	  { tail -n 30 $(ECO_OUT)/logs/eco_hold.log; exit 1; }; \
+	! grep -E 'STA-(0349|0351|0361|0363|0366|0471)\]' $(ECO_OUT)/logs/eco_hold.log
+
+# One-corner sessions on the final database, as the swap stage's, write reports/margins_late_MODE_CORNER.txt.
+ECO_MARGINS = cd $(PROJECT_ROOT) && for run in func_slow func_fast shift_slow shift_fast; do \
+    FLOW_OUT=$(ECO_OUT) DATABASE=$(ECO_OUT)/6_final.odb SPEF=$(ECO_OUT)/6_final.spef MODE=$${run%_*} CORNER=$${run\#*_} \
+    MARGIN_REPORT=$(ECO_OUT)/reports/margins_late_$$run.txt \
+      openroad -no_init -threads 2 -exit $(ECO_BACKEND)/margin_check.tcl > $(ECO_OUT)/logs/margins_late_$$run.log 2>&1 & \
+  done; wait; \
+  for run in func_slow func_fast shift_slow shift_fast; do \
+    grep '^margin check' $(ECO_OUT)/logs/margins_late_$$run.log || { tail -n 30 $(ECO_OUT)/logs/margins_late_$$run.log; exit 1; }; \
+  done
+
+eco-final: $(ECO_OUT)/5_3_eco.odb $(ECO_BACKEND)/patched
+	$(ECO_MAKE) $(ECO_OUT)/5_4_swap.odb
+	$(MAKE) $(ECO_OUT)/5_5_hold.odb
+	if [ $(ECO_OUT)/5_5_hold.odb -nt $(ECO_OUT)/6_final.odb ]; then rm -f $(ECO_OUT)/6_final.odb; fi
+	FINISH_INPUT=$(ECO_OUT)/5_5_hold.odb $(ECO_MAKE) $(ECO_OUT)/6_final.odb
+	$(ECO_MARGINS)
 
 # VIEWS AND OWN CHECKS ON THE ECO DATABASE
-eco-views: $(ECO_BACKEND)/backend.mk
+eco-views: $(ECO_BACKEND)/patched
 	$(ECO_MAKE) views
 
-eco-checks: $(ECO_BACKEND)/backend.mk
+eco-checks: $(ECO_BACKEND)/patched
 	rm -f $(ECO_BUILD)/checks_failed.txt
 	$(ECO_MAKE) backend-checks || echo backend-checks >> $(ECO_BUILD)/checks_failed.txt
 	cd $(PROJECT_ROOT) && tests/scan_shift/run.sh --db $(ECO_OUT)/6_final.odb --out $(ECO_BUILD)/scan_shift || \
@@ -115,7 +141,7 @@ eco-checks: $(ECO_BACKEND)/backend.mk
 	$(ECO_MAKE) -j2 view-check || echo view-check >> $(ECO_BUILD)/checks_failed.txt
 	@if [ -s $(ECO_BUILD)/checks_failed.txt ]; then echo "eco-checks: failed:" $$(cat $(ECO_BUILD)/checks_failed.txt); exit 1; fi
 
-eco-picture: $(ECO_BACKEND)/backend.mk
+eco-picture: $(ECO_BACKEND)/patched
 	$(ECO_MAKE) picture
 
 # SIGN-OFF OF THE ECO
