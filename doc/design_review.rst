@@ -196,7 +196,7 @@ Release 1.2 ECO review
 ----------------------
 
 The ECO plan in the specification ("Release 1.2 engineering change") was read against the requirements alone, with no other
-document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run, rows E12 to E15 from make-6's first ECO runs, rows E16 to E20 from make-6's fourth and later ECO runs, and rows E21 to E25 from its eighth.
+document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run, rows E12 to E15 from make-6's first ECO runs, rows E16 to E20 from make-6's fourth and later ECO runs, rows E21 to E25 from its eighth, and row E26 from its ninth.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +400,12 @@ document and no source, and each failing case below was worked through the plan.
        wrote to a path made from the working folder and an absolute ``--out``.
      - The output folder is made absolute once, and every step names it so.
      - ``tests/xcheck/run.sh --patch eco/output_range/rtl.patch`` with an absolute and with a relative ``--out``
+   * - E26
+     - medium
+     - Found by make-6's ninth ECO run. The stage fixes hold on placement estimates, where paths from the lanes' new
+       ``frame_high`` registers to ``skid_data`` read over 7 ps; routed, their launch clock on a leaf copy came out earlier
+       and they read -21.6 ps, and the swap stage's flavour swaps left 9 inputs under 3 ps (worst -4.04 ps).
+     - A late hold repair on the swapped database: a delay cell at each input left in the swap stage's one-corner reports,
+       sized while setup keeps 15 ps, placed with every other cell locked and routed with only its nets re-planned; the
+       finish stage takes that database. The estimate of a copy's clock stays optimistic for hold.
+     - one-corner sessions on the final database (``reports/margins_late_*``); sign-off's ``slack``

@@ -899,7 +899,11 @@ extraction, read before any edit (make-6's base missed hold at FF by 0.94 ps at 
 mend). Then come the base's swap stage (threshold-voltage swaps on the
 routed wires, judged in one-corner sessions), from a copy of the base's stage scripts with one patch
 (``eco/output_range/swap.patch``) that leaves out its clock swaps, since the ECO keeps the clock tree (in make-6's eighth
-ECO run they took three leaf buffers from SLVT to LVT, which ``frozen`` reported), and its finish stage (fill, GDS, SPEF) on the ECO's own folder
+ECO run they took three leaf buffers from SLVT to LVT, which ``frozen`` reported), then a late hold repair of the ECO's
+own (``eco/output_range/eco_hold.tcl``): a delay cell at each register input that the swap stage's one-corner sessions
+left under the hold margin at FF, placed with every other cell locked and routed with only its nets re-planned (make-6's
+ninth ECO run: 9 inputs, worst -4.04 ps, where the routed clock of the new registers came out earlier than on the
+estimates), and the finish stage (fill, GDS, SPEF) on the ECO's own folder
 (``build/eco/output_range/flow``). The hand-off views, the view check, the scan shift simulation and our own clock and area
 scripts then run on the ECO database.
 
