@@ -108,13 +108,18 @@ configuration's `mutants` (2 of 2, the same two control survivors as release 1.1
 beside release 1.1's checks passed in 13.3 minutes on commit 3882ae0 (ci-9; 13.8 minutes on 5135438 in ci-8). The ECO stage on
 make-6's base (`eco/output_range/eco.tcl`, then `eco/output_range/eco_route.tcl` for the route) buffers the new logic
 itself, sizes new drivers, repairs by sizing and flavour only, puts delay cells at the base's own hold misses at FF, and
-removes the changed nets' wires before the global route. Its eighth run (runs/runs.rst, make-6, fifth to eighth ECO runs)
-routed clean in 42 minutes and, after the swap stage, met both timing margins in sign-off (setup +8.475 ps at SS, hold
-+4.363 ps at FF); its view check and scan shift passed. Its sign-off still FAILED on gatesim, equiv and rtl (the
-`range_high` register's write was lost in the netlist patch, see the runs record), frozen (three clock buffers swapped),
-clocks (clock slew at TT), electrical (slew at new buffers' inputs), and the nets_rerouted goal; our skew script read
-84.4 ps against 80 ps, and the four-state check did not run. Release 1.2 is not signed off; each open item is in the
-pending list, and `make signoff` from a clean checkout has not run.
+removes the changed nets' wires before the global route. New registers hang on copies of their clock leaf's buffer,
+far new nets get repeaters, the swap stage runs without clock swaps from a patched copy of the base's stage scripts, and a
+late hold repair (`eco/output_range/eco_hold.tcl`) puts delay cells at the inputs that the swap stage leaves under the hold
+margin. Its ninth run (runs/runs.rst, make-6, ninth ECO run) took 1 h 0 min to its routed database, about 10 min for the
+swap stage and 1 h 0 min for the late hold repair, whose 9 delay cells and 18 nets still cost 51 minutes of detailed route.
+Its sign-off met both timing margins (setup +8.475 ps at SS, hold +4.068 ps at FF, both modes), and every item under
+equiv, gatesim, rtl and frozen passed; those four checks failed only because their pending rows from the eighth run
+matched nothing (rows since removed). Three items stay open:
+core_clk port skew (47.3 ps against 44.45 ps at SS, from nine leaf copies on one parent net), slew at the loads of two new
+select drivers (62 pins, worst 365.8 ps against 320 ps), and the nets_rerouted goal (2,895 against 1,200, a derivation
+that undercounted). Release 1.2 is not signed off; each open item is in the pending list, and `make signoff` from a clean
+checkout has not run.
 
 ## Targets and results
 
