@@ -105,7 +105,7 @@ enables and read -404 ps on placement estimates (make-6's first ECO run), which 
 (runs/runs.rst, make-5 and make-6). The patched bench passes 18 of 18 items at 2246.7 Mpixel/s (`make eco-bench` on these patches), and the ECO
 configuration's `mutants` (2 of 2, the same two control survivors as release 1.1) and `coverage` (3 of 3) pass on them
 (`signoff run signoff/fonyod_dsc_output_range.toml --only lock,design,mutants,coverage`). CI on the ECO's `lock,design,bench`
-beside release 1.1's checks passed in 13.3 minutes on commit 3882ae0 (ci-9; 13.8 minutes on 5135438 in ci-8). The ECO stage on
+beside release 1.1's checks passed in 22.1 minutes on commit 4050693 (ci-10, beside the ECO's hand-off views, over the 20-minute aim; 13.3 minutes on 3882ae0 in ci-9). The ECO stage on
 make-6's base (`eco/output_range/eco.tcl`, then `eco/output_range/eco_route.tcl` for the route) buffers the new logic
 itself, sizes new drivers, repairs by sizing and flavour only, puts delay cells at the base's own hold misses at FF, and
 removes the changed nets' wires before the global route. New registers hang on copies of their clock leaf's buffer,
@@ -118,41 +118,44 @@ equiv, gatesim, rtl and frozen passed; those four checks failed only because the
 matched nothing (rows since removed). Three items stay open:
 core_clk port skew (47.3 ps against 44.45 ps at SS, from nine leaf copies on one parent net), slew at the loads of two new
 select drivers (62 pins, worst 365.8 ps against 320 ps), and the nets_rerouted goal (2,895 against 1,200, a derivation
-that undercounted). Release 1.2 is not signed off; each open item is in the pending list, and `make signoff` from a clean
+that undercounted). Our own checks on its database pass the view check, the scan shift through all 8 chains, the
+four-state check, insertion, offsets, hold area, SLVT share and utilization, and fail core_clk skew outside the offset
+groups: 105.1 ps against 80 ps (the eighth run: 84.4 ps; make-6's base: 83.5 ps), since the leaf copies' sinks came out
+early and their parents late. Release 1.2 is not signed off; each open item is in the pending list, and `make signoff` from a clean
 checkout has not run.
 
 ## Targets and results
 
 Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/runs.rst). Unless a row says otherwise, the
 figures are release 1.1's, from make-4 at commit c4bd542 on an AMD EPYC machine with 15 cores: its `make signoff` and its
-sign-off run, which is the `signoff` command's run in that make.
+sign-off run, which is the `signoff` command's run in that make. The last column is release 1.2's ECO database from make-6's ninth ECO run on make-6's base, on the same machine: its `make eco-signoff`, `make eco-checks` and one-corner margin sessions (runs/runs.rst).
 
-| target | limit | result | run |
-|---|---|---|---|
-| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` in make-4's sign-off |
-| bench | every run passes | 17 of 17 items | make-4 |
-| mutants, coverage, equivalence, gate-level simulation | pass | pass (2 control mutants survive, see below) | make-4 |
-| rtl check (registers against the RTL) | pass | passes; 2 of 56,182 compare points rest on 20,000 random cycles | make-4 |
-| cells | about 50,000 | 109,131 placed, 114,873 routed, see below | make-4 |
-| placed setup at SS, ideal clocks | core_clk WNS no worse than -44 ps | core_clk +1.6 ps, others met | make-4 |
-| setup and hold in both modes at SS, TT and FF, extracted | met | setup +10.9 ps at SS (func); hold +22.3 ps at SS, +13.4 ps at TT, +4.1 ps at FF, both modes | make-4 |
-| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +10.9 ps, hold +4.1 ps: both met, 0 of 8 figures short | `make check-margins` in make-4 |
-| slew, capacitance and fanout at SS, TT and FF | within the limits | passes | make-4 |
-| clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; sign-off's clock slew figure 53.5 ps, port skew 36.0 ps | make-4 |
-| DRC, LVS, routing, parasitics | pass | pass (DRC on 118 of 588 windows, as the command draws them) | make-4 |
-| release bars | `signoff run --release` passes on the same database | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items | release-1 |
-| insertion delay per tree | 350 ps or less | core_clk 321.4 ps, fm_clk 261.5 ps, link_clk 218.0 ps, apb_clk 102.8 ps at SS | make-4, `scripts/check_insertion.tcl` |
-| common core_clk arrival | 290 ps at SS | 250.3 ps | make-4 |
-| core_clk skew outside the offset groups | 80 ps or less | 78.0 ps at SS, 68.3 ps at FF | make-4, `scripts/check_skew.tcl` |
-| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -61.1 ps (plan -60), lb_sram -27.0 ps (plan -30), recon_loop +12.3 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | make-4, `scripts/check_offsets.tcl` |
-| hold-fix cells | under 10% of cell area | 2.04% (3,313 cells, 335.3 of 16,443.7 um2) | make-4, `scripts/check_hold_area.tcl` |
-| SLVT share | at most 25% of cells | 19.39% (22,279 cells) | make-4, `scripts/check_slvt.tcl` |
-| utilization at the outline | 53% at the floorplan | 52.94% after the scan swap, 54.97% routed; outline frozen at 274.914 x 206.820 um | make-4 |
-| scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | `make scan-shift` in make-4 |
-| no unknown control output after reset | none | none (2,118 core_clk cycles) | `make xcheck` in make-4 |
-| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | `make -j2 view-check` in make-4 |
-| static IR drop per rail | 3% or less | VDD 2.21% (15.5 mV), VSS 2.17% (15.2 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.71% and 2.02% | make-4, `scripts/ir_region.py` |
-| power on the workload | none set | 104.86 mW | make-4 |
+| target | limit | release 1.1 result | run | release 1.2 ECO database (make-6's ninth ECO run) |
+|---|---|---|---|---|
+| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` in make-4's sign-off | 2246.7 Mpixel/s |
+| bench | every run passes | 17 of 17 items | make-4 | 18 of 18 items (patched bench) |
+| mutants, coverage, equivalence, gate-level simulation | pass | pass (2 control mutants survive, see below) | make-4 | mutants 2 of 2, coverage 3 of 3; every item of equiv and gatesim passes (the checks failed on stale pending rows, since removed) |
+| rtl check (registers against the RTL) | pass | passes; 2 of 56,182 compare points rest on 20,000 random cycles | make-4 | every item passes (check failed on a stale pending row); 2 of 56,632 compare points rest on 20,000 random cycles |
+| cells | about 50,000 | 109,131 placed, 114,873 routed, see below | make-4 | 116,901 routed, 2,014 added |
+| placed setup at SS, ideal clocks | core_clk WNS no worse than -44 ps | core_clk +1.6 ps, others met | make-4 | not applicable: the ECO keeps the base's placement |
+| setup and hold in both modes at SS, TT and FF, extracted | met | setup +10.9 ps at SS (func); hold +22.3 ps at SS, +13.4 ps at TT, +4.1 ps at FF, both modes | make-4 | setup +8.475 ps at SS (func); hold +22.0 ps at SS, +13.4 ps at TT, +4.068 ps at FF, both modes |
+| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +10.9 ps, hold +4.1 ps: both met, 0 of 8 figures short | `make check-margins` in make-4 | setup +8.48 ps, hold +4.07 ps in one-corner sessions on the final database: both met |
+| slew, capacitance and fanout at SS, TT and FF | within the limits | passes | make-4 | OPEN: 62 pins over 320 ps at SS (worst 365.8 ps); capacitance and fanout pass |
+| clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; sign-off's clock slew figure 53.5 ps, port skew 36.0 ps | make-4 | clock slew 59.6 ps passes; OPEN: core_clk port skew 47.3 ps at SS against 44.45 ps |
+| DRC, LVS, routing, parasitics | pass | pass (DRC on 118 of 588 windows, as the command draws them) | make-4 | pass |
+| release bars | `signoff run --release` passes on the same database | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items | release-1 | not run |
+| insertion delay per tree | 350 ps or less | core_clk 321.4 ps, fm_clk 261.5 ps, link_clk 218.0 ps, apb_clk 102.8 ps at SS | make-4, `scripts/check_insertion.tcl` | worst 329.1 ps at SS |
+| common core_clk arrival | 290 ps at SS | 250.3 ps | make-4 | 253.4 ps |
+| core_clk skew outside the offset groups | 80 ps or less | 78.0 ps at SS, 68.3 ps at FF | make-4, `scripts/check_skew.tcl` | FAIL: 105.1 ps at SS, 92.1 ps at FF |
+| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -61.1 ps (plan -60), lb_sram -27.0 ps (plan -30), recon_loop +12.3 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | make-4, `scripts/check_offsets.tcl` | within 7.8 ps of plan |
+| hold-fix cells | under 10% of cell area | 2.04% (3,313 cells, 335.3 of 16,443.7 um2) | make-4, `scripts/check_hold_area.tcl` | 2.04% (3,384 cells, 340.3 um2) |
+| SLVT share | at most 25% of cells | 19.39% (22,279 cells) | make-4, `scripts/check_slvt.tcl` | 19.18% (22,418 cells) |
+| utilization at the outline | 53% at the floorplan | 52.94% after the scan swap, 54.97% routed; outline frozen at 274.914 x 206.820 um | make-4 | 55.39% routed, outline unchanged |
+| scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | `make scan-shift` in make-4 | 8 chains, every chain passes |
+| no unknown control output after reset | none | none (2,118 core_clk cycles) | `make xcheck` in make-4 | none (2,118 core_clk cycles) |
+| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | `make -j2 view-check` in make-4 | passes: 0 of 168 figures off |
+| static IR drop per rail | 3% or less | VDD 2.21% (15.5 mV), VSS 2.17% (15.2 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.71% and 2.02% | make-4, `scripts/ir_region.py` | 2.66% (18.6 mV), sign-off's figure; our region script not run |
+| power on the workload | none set | 104.86 mW | make-4 | 106.4 mW |
 
 The placed design has 109,131 cells against the planned 50,000. It holds 18,048 flops, and each flop is a cell: the three
 entropy decoders of an engine hold 1,776 (landing register, two-word funnel and aligned window), the two block-buffer entries
