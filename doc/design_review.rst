@@ -196,7 +196,7 @@ Release 1.2 ECO review
 ----------------------
 
 The ECO plan in the specification ("Release 1.2 engineering change") was read against the requirements alone, with no other
-document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run, rows E12 to E15 from make-6's first ECO runs, rows E16 to E20 from make-6's fourth and later ECO runs, rows E21 to E25 from its eighth, and row E26 from its ninth.
+document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run, rows E12 to E15 from make-6's first ECO runs, rows E16 to E20 from make-6's fourth and later ECO runs, rows E21 to E25 from its eighth, and rows E26 to E28 from its ninth.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +409,19 @@ document and no source, and each failing case below was worked through the plan.
        sized while setup keeps 15 ps, placed with every other cell locked and routed with only its nets re-planned; the
        finish stage takes that database. The estimate of a copy's clock stays optimistic for hold.
      - one-corner sessions on the final database (``reports/margins_late_*``); sign-off's ``slack``
+   * - E27
+     - high
+     - Found by make-6's ninth ECO run (``clocks``, our skew script). Nine leaf copies hang on one parent,
+       ``clkbuf_4_10__f_core_clk_root_regs`` (11 loads and 34.9 fF on the base, 20 and 58.1 fF after), whose re-routed
+       net delays leaf 116's buffer by 30 ps: core_clk port skew 47.3 ps at SS against 44.45 ps, and skew outside the
+       offset groups 105.1 ps against 80 ps, with the copies' own sinks up to 23.1 ps early on the estimates.
+     - Open. The copies' loads are to be spread over parents, a few to each, and their arrival judged against the
+       routed parent; not yet built or run.
+     - sign-off's ``clocks``; our skew script on the ECO database
+   * - E28
+     - medium
+     - Found by make-6's ninth ECO run (``electrical``). Two new NOR2x2 drivers, the lanes' skid-entry selects, keep 30
+       and 22 base loads over about 100 um (62 pins over 320 ps at SS, worst 365.8 ps), since the stage's fanout
+       buffering groups only new loads and NOR2 has no larger drive.
+     - Open. The fanout buffering is to count every load of a new driver; not yet built or run.
+     - sign-off's ``electrical``
