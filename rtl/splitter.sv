@@ -39,7 +39,9 @@ module splitter (
 
   assign starts_ready = start_ready[0] && start_ready[1];
   assign held_moves   = held && write_ready[held_slice] && (!held_first || starts_ready);
-  assign in_ready     = !held || held_moves;
+  // A word that is to be discarded (ENABLE at 0, or outside a frame) is taken at once, also while the held word
+  // waits for rate-buffer or start-queue room; the held word keeps its place and moves later in its order.
+  assign in_ready     = !held || held_moves || !keep;
   assign take         = in_valid && in_ready;
   assign keep         = enable && (in_sof || in_frame);
 
