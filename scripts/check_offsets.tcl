@@ -4,30 +4,47 @@ source [file join [file dirname [info script]] .. flow skew_plan.tcl]
 set check "offset groups"
 set rows [read_csv [argument 0 build/flow/figures/clock_arrivals.csv] $check]
 
-# A group's arrival is its pins' mean less the common arrival, judged at the slow corner where it was planned.
+# Each clock pin of a group is held to its group's planned offset from the common arrival, at the slow corner where
+# the plan is set, and each planned offset to its limit.
 set common [common_arrival $rows slow $check]
 set failed {}
 set worst 0.0
 dict for {group entry} $skew_plan {
-  set values {}
+  set plan [dict get $entry offset]
+  set offs {}
+  set earliest ""
+  set latest ""
   foreach row $rows {
-    if {[dict get $row group] eq $group && [dict get $row corner] eq "slow"} {
-      lappend values [nominal $row]
+    if {[dict get $row group] ne $group || [dict get $row corner] ne "slow"} continue
+    set off [expr {[nominal $row] - $common - $plan}]
+    lappend offs $off
+    if {$earliest eq "" || $off < [lindex $earliest 0]} {
+      set earliest [list $off [dict get $row pin]]
+    }
+    if {$latest eq "" || $off > [lindex $latest 0]} {
+      set latest [list $off [dict get $row pin]]
     }
   }
-  if {![llength $values]} {
+  if {![llength $offs]} {
     fail $check "no pin of group $group"
   }
-  set routed [expr {[mean $values] - $common}]
-  set plan [dict get $entry offset]
-  set error [expr {abs($routed - $plan)}]
-  puts [format "%-10s %3d pins, planned %4d ps, routed %6.1f ps, off by %.1f ps" $group [llength $values] $plan $routed $error]
+  set outside 0
+  foreach off $offs {
+    if {abs($off) > $offset_tolerance} {
+      incr outside
+    }
+  }
+  puts [format "%-10s %3d pins, planned %4d ps, mean %+.1f ps from plan, earliest %+.1f ps (%s), latest %+.1f ps (%s), %d outside %d ps" \
+          $group [llength $offs] $plan [mean $offs] {*}$earliest {*}$latest $outside $offset_tolerance]
+  set error [expr {max(abs([lindex $earliest 0]), abs([lindex $latest 0]))}]
   set worst [expr {max($worst, $error)}]
-  if {$error > $offset_tolerance || abs($routed) > $offset_limit} {
+  if {$outside || abs($plan) > $offset_limit} {
     lappend failed $group
   }
 }
 if {[llength $failed]} {
-  fail $check [format "worst %.1f ps from plan against %d ps, out in [join $failed {, }]" $worst $offset_tolerance]
+  fail $check [format "worst pin %.1f ps from plan against %d ps, planned offsets at most %d ps, out in %s" \
+                 $worst $offset_tolerance $offset_limit [join $failed {, }]]
 }
-pass $check [format "worst %.1f ps from plan against %d ps" $worst $offset_tolerance]
+pass $check [format "worst pin %.1f ps from plan against %d ps, planned offsets at most %d ps" \
+               $worst $offset_tolerance $offset_limit]

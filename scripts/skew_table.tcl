@@ -12,20 +12,22 @@ foreach corner {slow fast} {
   dict set common $corner [common_arrival $rows $corner $check]
 }
 dict for {group entry} $skew_plan {
+  set plan [dict get $entry offset]
   set line [list $group]
   foreach corner {slow fast} {
     set values {}
     foreach row $rows {
       if {[dict get $row group] eq $group && [dict get $row corner] eq $corner} {
-        lappend values [nominal $row]
+        lappend values [expr {[nominal $row] - [dict get $common $corner]}]
       }
     }
     if {![llength $values]} {
       fail $check "no pin of group $group at $corner"
     }
-    lappend line [expr {[mean $values] - [dict get $common $corner]}]
+    lappend line [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
   }
-  lappend table [list $group [llength $values] [dict get $entry offset] {*}[lrange $line 1 end]]
+  lassign $line group slow earliest latest fast
+  lappend table [list $group [llength $values] $plan $slow [expr {$earliest - $plan}] [expr {$latest - $plan}] $fast]
 }
 
 set lines {}
@@ -35,21 +37,22 @@ lappend lines ""
 lappend lines "Skew plan"
 lappend lines "========="
 lappend lines ""
-lappend lines "Each offset group's arrival is the mean arrival at its clock pins less the mean arrival at the core_clk"
-lappend lines "registers outside the groups, midway between early and late. The plan is set at the slow corner, and a"
-lappend lines "routed arrival must lie within $offset_tolerance ps of it. The fast corner is shown for hold."
+lappend lines "A pin's arrival is taken midway between early and late, and a group's offset is its pins' arrival less the mean"
+lappend lines "arrival at the core_clk registers outside the groups. The plan is set at the slow corner, where every pin of a"
+lappend lines "group must lie within $offset_tolerance ps of its planned offset. The fast corner's mean is shown for hold."
 lappend lines ""
 lappend lines [format "The common arrival is %.1f ps at the slow corner and %.1f ps at the fast corner%s." \
                  [dict get $common slow] [dict get $common fast] [expr {$run eq "" ? "" : " (run $run)"}]]
 lappend lines ""
-set rule "============ ====== ============ ============== ============== ============"
+set rule "============ ====== ============ ============= ================= =============== ============="
 lappend lines $rule
-lappend lines "group        pins   planned SS   routed SS      routed FF      SS off plan"
+lappend lines "group        pins   planned SS   routed SS     earliest SS pin   latest SS pin   routed FF"
+lappend lines "                                 (mean)        against plan      against plan    (mean)"
 lappend lines $rule
 foreach entry $table {
-  lassign $entry group count plan slow fast
-  lappend lines [format "%-12s %-6d %-12s %-14s %-14s %s" $group $count "$plan ps" [format "%.1f ps" $slow] \
-                   [format "%.1f ps" $fast] [format "%.1f ps" [expr {abs($slow - $plan)}]]]
+  lassign $entry group count plan slow earliest latest fast
+  lappend lines [format "%-12s %-6d %-12s %-13s %-17s %-15s %s" $group $count "$plan ps" [format "%.1f ps" $slow] \
+                   [format "%+.1f ps" $earliest] [format "%+.1f ps" $latest] [format "%.1f ps" $fast]]
 }
 lappend lines $rule
 set channel [open $output w]
