@@ -89,9 +89,9 @@ own share must fit in what its budget leaves after the block's.
 Clocks
 ------
 
-All four clocks are asynchronous to each other, and the block needs no phase relation between them. ``core_clk`` must be
-faster than ``link_clk``, because the link FIFO's reset rule relies on it (a factor of 3.6 at the specified periods). Each
-clock pin drives a BUFx24 root buffer placed beside the pin.
+All four clocks are asynchronous to each other, and the block needs no phase relation between them. The ``link_clk`` period
+must be more than twice the ``core_clk`` period (3.6 times at the specified periods), because the link FIFO's reset rule relies
+on it (specification, "Link FIFO reset rule"). Each clock pin drives a BUFx24 root buffer placed beside the pin.
 
 The parent must balance each clock against the block's insertion delay. The port budgets in the next section are given
 against the clock at a port register at the tree's mean arrival, so the parent's own interface registers must be clocked at

@@ -199,20 +199,24 @@ request and acknowledge.
   core acknowledges it and the handshake has returned to zero. A timed-out write can therefore still take effect, at most once,
   if ``core_clk`` starts again, and always before any later access. A timed-out read returns 0.
 - A new access waits until the handshake of the previous one has returned to zero. Its own 16-cycle limit runs during that wait.
+  An access that times out while it waits never reaches the core and has no effect.
 - If the core enters reset while a request is up, the request is dropped and the access ends with ``apb_slverr`` = 1. A write
   in flight may or may not have taken effect.
 - The bus side sees a core reset and its release two to three ``apb_clk`` cycles late, through a two-flop synchronizer. An access
   in that window after the release still ends with ``apb_slverr``. ``core_rst_n`` must stay low for at least three ``apb_clk``
   cycles, so that the bus side sees every core reset.
+- An access may start in the first ``apb_clk`` cycle after ``apb_rst_n`` rises.
 - An address with no register reads 0, and a write to it is ignored. Neither gives an error.
 
 Registers
 ---------
 
 All registers are 32 bits wide at word addresses. Bits not listed read 0 and ignore writes. Geometry, chunk and rate-control
-registers are sampled by each engine at the start of each frame (chunk and enable by the splitter at each frame's first word).
-The quantizer tables are read when each block is dequantized. ``OUTPUT_RANGE`` (release 1.2) is taken by each pixel lane when
-it accepts the first pixel of a frame from the output sequencer (see "Pixel lanes" for the latency).
+registers are sampled by each engine at the start of each frame (chunk by the splitter at each frame's first word, while
+``ENABLE`` acts on every word). The quantizer tables are read when each block is dequantized. Each level is scaled with the
+entries held when it is dequantized, so a write can reach part of the block in progress, and which of its levels is free.
+``OUTPUT_RANGE`` (release 1.2) is taken by each pixel lane when it accepts the first pixel of a frame from the output sequencer
+(see "Pixel lanes" for the latency).
 
 .. list-table::
    :header-rows: 1

@@ -174,7 +174,7 @@ for a component whose substream has no more bits gets a zero word from the encod
 Worked example: component 2 uses 29-bit codes, components 0 and 1 use 1-bit codes, all coded. Words 1 to 6 go to components
 0, 1, 2, 0, 1, 2, before step 0. Step 0 leaves 252, 252 and 224 bits held, so words 7 to 9 go to components 0, 1 and 2 before
 step 1. Component 2 then holds 352 bits, and after four more steps 236, so word 10 is its own, requested before step 5.
-Components 0 and 1 ask again only about 120 steps later.
+Components 0 and 1 ask again before step 108.
 
 Window and stall
 ~~~~~~~~~~~~~~~~
@@ -330,7 +330,8 @@ Status and errors
 -----------------
 
 Each engine has three sticky status flags, ``UNDERRUN``, ``SURPLUS`` and ``CODE_ERROR``, cleared by writing 1. None of them
-stops decoding. ``FRAME_COUNT`` counts, per lane, the frames whose last pixel has been accepted by the panel.
+stops decoding. A flag is set before the last pixel of the frame that raised it is offered. ``FRAME_COUNT`` counts, per lane,
+the frames whose last pixel has been accepted by the panel.
 
 Reset of one domain alone
 -------------------------
@@ -419,9 +420,11 @@ Link FIFO reset rule
 
 A core reset can end before the link side has seen it, and the read side would then reopen against an old write pointer. The
 read side therefore opens only after it has seen the link side's running flag, synchronized to ``core_clk``, fall and rise
-again since its own reset. For a link reset alone the read side clears within about four core cycles, while the link side needs
-at least two ``link_clk`` cycles to leave reset. This relies on ``core_clk`` being faster than ``link_clk``, by a factor of 3.6
-at the specified periods.
+again since its own reset. After ``link_rst_n`` rises, the write side raises its running flag at its third ``link_clk`` edge,
+which can come just over two ``link_clk`` periods later. The read side opens only if it still sees that flag low once its own
+view of the link reset has released, and it samples the flag at about the third ``core_clk`` edge, the fourth with one cycle of
+synchronizer resolution. The read side therefore needs about four core cycles against at least two ``link_clk`` cycles. The
+``link_clk`` period must be more than twice the ``core_clk`` period (3.6 times at the specified periods).
 
 Rate buffer read port
 ~~~~~~~~~~~~~~~~~~~~~
