@@ -92,6 +92,7 @@
       "+test=corrupt",
       "+test=link_reset",
       "+test=core_reset",
+      "+test=disable_stalled",
       "+test=apb",
       "+test=table",
       "+test=workload"

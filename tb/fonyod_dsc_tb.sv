@@ -401,8 +401,8 @@ module fonyod_dsc_tb;
     return 1'b1;
   endfunction
 
-  // A frame cut short by a link reset decodes exactly up to the block where its data ran out, and every later block
-  // is a DC prediction from its reconstructed neighbours with zero residual.
+  // A frame cut short by a link reset or by clearing ENABLE decodes exactly up to the block where its data ran out, and
+  // every later block is a DC prediction from its reconstructed neighbours with zero residual.
   function automatic bit disrupted_frame_ok(input int lane, input int frame);
     int columns = frame_width / 8;
     int blocks = columns * (frame_height / 2);
@@ -457,16 +457,16 @@ module fonyod_dsc_tb;
         if ((expected_entry(lane, i) & PRE_RESET) == 0) next_exact = i;
       end
       if (next_exact >= 0 && frame_matches(lane, expected_entry(lane, next_exact) & FRAME_FIELD)) begin
-        $display("%0.3f ns: lane %0d: frames %0d to %0d were flushed by the link reset", $realtime, lane, frame,
+        $display("%0.3f ns: lane %0d: frames %0d to %0d were flushed", $realtime, lane, frame,
                  (expected_entry(lane, next_exact - 1) & FRAME_FIELD));
         pop_expected(lane, next_exact + 1);
       end else if (disrupted_frame_ok(lane, frame)) begin
-        $display("%0.3f ns: lane %0d: frame %0d was cut short by the link reset from line %0d pixel %0d on", $realtime,
+        $display("%0.3f ns: lane %0d: frame %0d was cut short from line %0d pixel %0d on", $realtime,
                  lane, frame, lane_first_mismatch[lane] / frame_width, lane_first_mismatch[lane] % frame_width);
         lane_underrun_seen[lane] = 1'b1;
         while (expected_count(lane) > 0 && (expected_entry(lane, 0) & PRE_RESET) != 0) pop_expected(lane, 1);
       end else begin
-        fail($sformatf("lane %0d: frame %0d of case %s interrupted by a link reset differs at line %0d pixel %0d (got %h, expected %h) and is not a frame cut short",
+        fail($sformatf("lane %0d: frame %0d of case %s was interrupted and differs at line %0d pixel %0d (got %h, expected %h) and is not a frame cut short",
                        lane, frame, case_name, lane_first_mismatch[lane] / frame_width,
                        lane_first_mismatch[lane] % frame_width, observed[lane][lane_first_mismatch[lane]],
                        expected_pixel(lane, frame, lane_first_mismatch[lane])[29:0]));
@@ -622,8 +622,8 @@ module fonyod_dsc_tb;
     while (lanes_pending() > 0) #1.0;
   endtask
 
-  // Frames that a link reset may have cut short or flushed: those whose first word was taken stay expected and may end
-  // early, the rest are dropped from the expectation.
+  // Frames that a link reset or a cleared ENABLE may have cut short or flushed: those whose first word was taken stay
+  // expected and may end early, the rest are dropped from the expectation.
   task automatic expect_link_reset_outcome(input int first_frame, input int sof_base);
     int sent = sofs_taken - sof_base;
     for (int lane = 0; lane < 2; lane++) begin
@@ -1167,6 +1167,78 @@ module fonyod_dsc_tb;
     finish_case();
   endtask
 
+  // Words offered while CONTROL.ENABLE is 0 follow the case's stream. They repeat its data with rx_sof on every 37th word.
+  task automatic append_discard_words(input int count);
+    for (int i = 0; i < count; i++) begin
+      stream_memory[1 + stream_words + i] = {i % 37 == 0, stream_memory[1 + i % stream_words][127:0]};
+    end
+  endtask
+
+  // The splitter holds a word for rate-buffer or start-queue room when ENABLE is cleared. Every later word must still be
+  // taken and dropped with both lanes held, and the frame of the held word ends as an underrun once the next one starts.
+  task automatic disable_while_held(input string name);
+    int sof_base;
+    int taken;
+    int cycles;
+
+    load_case(name);
+    program_settings();
+    append_discard_words(400);
+
+    // Frames until the splitter stops
+    set_ready(READY_LOW, READY_LOW);
+    sof_base = sofs_taken;
+    expect_frames(0, case_frames - 1);
+    send_frames(0, case_frames - 1);
+    wait_rx_stall(100);
+    if (send_next >= send_end) fail($sformatf("case %s: the stream was taken in full with both lanes held", name));
+    expect_link_reset_outcome(0, sof_base);
+    wait_core_cycles(200);
+
+    // ENABLE cleared, lanes still held
+    taken = words_taken;
+    send_end = stream_words + 400;
+    apb_write_ok(CONTROL, 32'h0);
+    wait_link_cycles(8);
+    if (words_taken == taken) begin
+      fail($sformatf("case %s: rx_ready still low 8 link cycles after CONTROL.ENABLE was cleared", name));
+    end
+    waiting_for = $sformatf("case %s: stream words to be dropped with CONTROL.ENABLE at 0", name);
+    cycles = 2 * (send_end - send_next);
+    while (send_next < send_end && cycles > 0) begin
+      @(posedge link_clk);
+      cycles--;
+    end
+    if (send_next < send_end) begin
+      fail($sformatf("case %s: %0d stream words still waiting with CONTROL.ENABLE at 0 and both lanes held", name,
+                     send_end - send_next));
+    end
+
+    // Lanes released, then a new frame
+    set_ready(READY_ALWAYS, READY_ALWAYS);
+    apb_write_ok(CONTROL, 32'h1);
+    expect_frames(0, 0);
+    send_frames(0, 0);
+    wait_lanes_idle();
+    for (int lane = 0; lane < 2; lane++) begin
+      if (!lane_underrun_seen[lane]) begin
+        fail($sformatf("case %s: lane %0d: the frame cut off by clearing ENABLE decoded in full", name, lane));
+      end
+    end
+    check_link_reset_status();
+  endtask
+
+  task automatic run_disable_stalled();
+    run_limit_ns = 60000.0;
+    power_on(1'b1);
+
+    // Rate buffers full
+    disable_while_held("reset_traffic");
+
+    // Start queues full
+    disable_while_held("short_frames");
+  endtask
+
   task automatic run_apb();
     logic [31:0] data;
     bit error;
@@ -1410,6 +1482,7 @@ module fonyod_dsc_tb;
       "corrupt": run_corrupt();
       "link_reset": run_link_reset();
       "core_reset": run_core_reset();
+      "disable_stalled": run_disable_stalled();
       "apb": run_apb();
       "table": run_table();
       "workload": run_workload();
