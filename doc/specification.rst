@@ -300,32 +300,6 @@ that line has been read.
 A block's bottom line at pixel ``x`` is written into the line buffer only after the sequencer has read the old line at ``x``.
 Reset marks the old line as read.
 
-Output range
-------------
-
-From release 1.2 each lane clamps every 10-bit component of its pixels to the code range held in ``OUTPUT_RANGE``, for panels
-driven with limited-range video. A component ``c`` leaves the lane as ``min(max(c, LOW), HIGH)``. When ``LOW`` exceeds ``HIGH``,
-every component therefore leaves as ``HIGH``. The line and slice tags are not changed. Only the lane clamps: reconstruction, the
-line buffer and prediction keep the unclamped values, because the encoder predicts from them.
-
-A lane holds three registers in a row: a clamp stage, a skid entry, so that the panel's ready acts in the cycle in which it
-is sampled, and the output register. A lane takes the range when it accepts the first pixel of a frame from the output
-sequencer. That is the first pixel after a core reset, and the first pixel after a pixel tagged as the frame's last. Every
-pixel of that frame is clamped to the value that ``OUTPUT_RANGE`` held in the core cycle of that acceptance, so a frame
-never carries two ranges. A write that takes effect in the same core cycle or later applies from the lane's next frame.
-Each lane takes the range on its own, so one write can reach the two lanes' frames of different numbers. A write made
-after both lanes have accepted the first pixel of one panel frame, and before either accepts the first pixel of the next,
-reaches both halves of that next frame. Every frame is completed, an aborted one included, so the next frame start always
-comes.
-
-A core reset sets ``LOW`` to 0 and ``HIGH`` to 1023, which passes every code unchanged. A block whose register is never written
-therefore sends exactly the pixels that release 1.1 sends. The clamp runs from the clamp stage's registers (the pixel and the
-frame's range) to the skid entry and the output register, a cycle of its own. A pixel therefore leaves the lane two core
-cycles after the lane accepts it, one cycle later than in release 1.1, and the output rate is that of release 1.1: the lane
-takes a pixel in every cycle in which the panel takes one. The lane's ready to the output sequencer comes from the clamp
-stage's and the skid entry's registers, and the panel's ready reaches only the skid entry and the output register, as in
-release 1.1. The choice is derived from the routed timing under "Release 1.2 engineering change".
-
 Status and errors
 -----------------
 
@@ -701,7 +675,13 @@ The trees are built in ``flow/cts.tcl`` as follows:
   registers, a region buffer for each group of 6 leaves, and delay buffers ahead of the regions near the pin.
 - Every SRAM gets a chain of buffers from the root, laid from the root buffer to its clock pin. Its length sets the group's
   offset, and the reorder SRAMs aim at the common arrival. Chains keep the register tree free of the taps' loads.
-- The ``recon_loop`` registers on each leaf move behind a buffer of their own, sized to land 20 ps late.
+- The ``recon_loop`` registers on each leaf move behind chains of their own, at most 6 registers a chain. The leaves that
+  feed the chains spread over the whole 80 ps of register skew, so a chain sized only for the group's mean leaves single pins
+  far from the plan (-24.8 to +77.6 ps around a mean of +8.4 ps, run cts-1). Each chain is therefore trimmed until its
+  registers lie within 4 ps of the plan on placement estimates, in up to ten rounds: its last buffer is resized from BUFx2
+  to BUFx8, a stage is added where the registers land early even on the weakest buffer, and a chain that lands late even
+  on the strongest moves up to the net that feeds its leaf buffer, one stage earlier. A leaf behind a clock gate keeps its
+  chains below the gate.
 - Clock buffers are SLVT, which takes about 35 ps off the ``core_clk`` tree at SS for well under 1% of the cells. Flops stay
   LVT. Clock nets are routed on M4 to M7 at standard width and double spacing, because double-width wires broke the
   layers' rectangle-only rule at standard vias (run route-1).
@@ -713,6 +693,9 @@ The ECO stage times the routed database on its extracted parasitics and corrects
 - The clock-pin slew limit of 60 ps holds at TT, which the two-corner sessions do not time, so a session with the TT libraries
   alone lists every clock driver with a sink over 56 ps. A clock gate takes the next size, and so does a leaf buffer up to 75 ps.
   A slower leaf, where the wire makes most of the slew, or one that is already a BUFx24, is split in two along its longer side.
+- The swap stage brings each ``recon_loop`` chain whose routed registers land more than 6 ps from the plan back by flavour,
+  SLVT where late and RVT where early, a stage at a time from its last, as long as the registers' own setup and hold keep
+  their targets. Flavour swaps change no wire.
 - A second round takes what the first leaves: the clock pins still over the limit, and any hold buffer that sits on a
   failing setup path. Such a buffer is removed, and each register input that then misses hold gets a delay cell at its own
   pin, so that a hold fix never delays a shared cone.
@@ -766,6 +749,11 @@ port path 4.8 ps higher than sign-off. Setup at SS read the same in both on both
   corner each (func and shift, at SS and FF), with the mode's own SDC read after the parasitics, as sign-off reads it.
   Every endpoint that those sessions find under a margin is given its shortfall, and 0.5 ps more, as a goal in the
   two-corner session, which swaps again. The same four sessions then report what is left.
+- A swap can only slow a cell that is not yet RVT, and on make-6 two register inputs stayed 0.94 ps short of hold at FF
+  after the margin round. The hold stage therefore puts a delay cell at each register input that the swap stage's final
+  sessions leave under the hold margin, at its own pin, sized from HB1 up while hold is under the margin with 3 ps to
+  spare and setup at SS keeps 10 ps over its margin. Only the delay cells move, and only their nets are routed again. With
+  no such input the stage changes nothing. The four sessions then judge the final database on its own extraction.
 - Our own check in ``make signoff`` holds sign-off's worst setup at SS and worst hold at FF in both modes to the margins.
 
 Note that in the ``shift`` sessions OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the
@@ -777,174 +765,9 @@ Two builds are a small sample, so the margins are a floor, and a third build tha
 Release 1.2 engineering change
 ------------------------------
 
-Release 1.2 adds ``OUTPUT_RANGE`` (see "Output range") to release 1.1's routed database as a functional ECO. Release 1.1's
-RTL, constraints and flow stay as they are, so ``make`` still rebuilds and signs off the base. The change lives in
-``eco/output_range/``: the RTL, model and bench changes as patches, which make applies to a copy of the sources under
-``build/eco/output_range/source``, and the stage that edits the base's final database.
-
-Latency
-~~~~~~~
-
-The clamp was first planned between the output sequencer's select and the lane's skid and output registers, in the same
-cycle. On make-4's routed database the worst SS slack in ``func`` through the lane data into those 120 registers, over every
-start point (the sequencer's state, its word registers and the select), is 266.0 ps (``u_engine1.u_output_lane.skid_data[29]``,
-from ``u_row_reorder.pixel_index``). The clamp compares the component with ``LOW`` and with ``HIGH`` side by side, and
-``LOW`` with ``HIGH``, then selects ``HIGH`` where the component is above it or the range is inverted, else ``LOW`` where
-the component is below it. We estimated about seven gate levels and 150 ps at SS with wires, which would have left about
-110 ps.
-
-The routed ECO database of that RTL (make-5, see the runs record) disproved the estimate. After its ECO stage the worst setup
-path at SS ran from the select (``u_engine0.u_row_reorder.pixel_index[0]``) through the lane data and the clamp to
-``u_engine0.u_output_lane.pix_data[7]`` and missed by 250.0 ps: the lane data arrived at 856 ps, later than on make-4,
-because the clamp's inputs loaded the select's nets, and the clamp as synthesized took about 460 ps more in twelve gate
-levels. After the swap stage the miss was 12.9 ps in ``func`` at SS (the swap stage's one-corner session), with 15
-endpoints under the 5 ps margin, all on the lanes. To get there the swap stage had swapped 773 cells to SLVT
-(657 in its first round and 116 in its second).
-
-The clamp therefore gets a stage of its own. A first version put that stage between the skid entry and the output
-register. Its loads then hung on the panel's ready: in make-6's first ECO run the worst setup path at SS ran from
-``pix0_ready`` through the base's ready gate, the HB4 delay cell that pads that branch for hold (234 ps), and new enables
-with fanouts of 46 and 44, to ``u_engine0.u_output_lane.frame_start``, and missed by 404.0 ps on placement estimates. The
-stage therefore stands ahead of the skid entry (see "Output range"). It takes the pixel from the output sequencer when it
-is empty or when its own pixel moves on, which depends on registers only, and the clamp runs from it to the skid entry and
-the output register with a whole cycle. The panel's ready keeps release 1.1's loads. The lane's ready to the sequencer gains
-one gate (the clamp stage's valid with the skid entry's): on make-6's base the worst SS setup path through the skid
-entry's output, which release 1.1 uses as that ready, has 291.6 ps of slack (to ``u_engine0.u_row_reorder.word_count[1]``).
-A pixel leaves the lane one core cycle later than in release 1.1, and the output rate and the port timing are those of
-release 1.1. Each lane holds one more pixel. The interface document states the latency.
-
-Finding the change
-~~~~~~~~~~~~~~~~~~
-
-``eco/netlist_patch.py`` compares the base's final netlist with the synthesized copy. A second synthesis maps unchanged logic
-differently, so the two netlists are matched by function, not by name: registers, clock gates, macros, ports and ties keep
-their names and are simulated on the same random values (16,384 patterns, a third drawn evenly, a third mostly 0 and a
-third mostly 1, so that a ten-bit address decode is hit in about one pattern in 190), and a net whose values match a base
-net is taken from the base. A value that is 1, or 0, in fewer than 256 patterns is never matched, because two different
-functions can agree on every pattern only where a condition is rare, and its logic is copied instead. A rare condition
-can also hide inside a net that is not rare itself: the synthesized "core reset, or a write of ``0x028``" reads like the
-base's core reset net on every pattern, since the write strobe is never hit, and make-6's eighth ECO run took one for the
-other, so that ``range_high`` was never written. So each net also carries its support, the registers, ports and macro
-outputs in its cone, and two nets with equal values are not matched where their supports differ and either cone holds a
-rare net. Supports alone are not compared, since the two syntheses leave different redundant inputs in unchanged logic (219
-register inputs of the dequantizer and the entropy decoder's aligner differ in support with equal function). A register input whose values differ, or that depends on a new register, is patched in one of three ways, in
-this order:
-
-- the new function only adds ones to the old one (the read path, since ``0x028`` read 0): an OR gate at the register input,
-  fed by the old logic and by the new term;
-- one net of the old cone, replaced at its loads on the way to the register, gives the new function (the lane data, replaced
-  by the clamped data): those loads are rewired, and the gates that drive nothing else keep their places;
-- otherwise the new cone is copied.
-
-Copied logic stops at every net that the base already has, in either polarity. New registers are added under the names that
-synthesis gave them. A base cell that the change leaves with no load (the select that fed the output register in release
-1.1, now copied ahead of the clamp stage) stays where it is with its output open, so that no base cell goes and the
-placement stays frozen whole; the edits list each such cell. The edited netlist is then simulated again on other random values and must give every register, clock
-gate, macro and output port of the synthesized copy, with the same support where the edits reach its cone, or the stage
-stops (on the eighth run's edits this check names the ten ``range_high`` inputs). Sign-off's ``equiv`` proves the result.
-A register input that the edits do not reach is compared by values alone, so a base register whose next state changes
-only under a rare condition would be found by ``equiv`` and not here.
-
-On make-6's routed base, with the clamp stage ahead of the skid entry, the difference is 150 new registers
-(``range_low`` and ``range_high``, and in each lane ``frame_start``, ``frame_low``, ``frame_high`` and the clamp stage's 44
-``stage_*`` registers), 206 changed register inputs (the lanes' skid and output registers, the read data and the row
-reorder's registers that read the lane's ready), 1,547 gates (1,537 before the support rule, whose ten more are the
-write of ``range_high``), 238 rewired pins, 20 OR extensions, 100 inputs mended by one
-net, 241 base cells kept without a load, and no difference on fresh values (``build/eco/output_range/edits.txt``). With the
-clamp in the output stage, on make-4's database, it was 62 registers, 140 changed inputs, 1,322 gates, 120 rewired pins,
-and no base cell left without a load (make-5). The match is by function, so the same edits follow from any rebuild of the
-base.
-
-Placement, clock and scan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- Fill is removed and every base cell is locked. A new register starts among the base registers of its module, and a new
-  gate at the mean of what it drives (base cells, and new registers, reached through other new gates), so the clamp
-  stands beside its lane and the read path beside the register file. Detailed placement then puts the new cells on free
-  sites, and no base cell moves. Fill is placed again at the finish.
-- A new load on a base net that a buffer tree spreads (the core reset, say) joins the branch whose driver stands nearest.
-- A new net with loads more than 60 um from its driver (each range register feeds both lanes) gets a buffer for each
-  60 um square of far loads, placed among them, and repeaters every 70 um at most on the straight way back to the driver
-  (make-6's eighth ECO run had the far buffer alone: the range registers drove 330 um of wire, 667 ps of slew at SS).
-- Each new register is given a ``core_clk`` leaf of a base register within 25 um that is clocked straight from the
-  register tree (not behind a clock gate and not in an offset group): of those, the leaf whose SS arrival lies nearest the
-  common arrival, with at most six new registers to one leaf. The new registers of a leaf hang on a copy of that leaf's
-  buffer (``eco_clock_*``), driven from the same net and standing among them, as the base's own flow splits a leaf for
-  clock slew; its size, from BUFx4 to BUFx24 in the leaf's flavour, is the one whose sinks' SS arrival on the placement
-  estimates lies nearest that of the leaf's own sinks. So no base leaf gains a sink or loses its wires. (In make-6's eighth
-  ECO run the new registers joined the leaves themselves, which were then routed again: clock-pin slew at SS rose by 20
-  to 64 ps on 19 leaves, and at TT 73 pins broke the 60 ps limit, against 59.2 ps at worst on the base.) The leaves, the
-  copies and their arrivals are listed in the stage's report.
-- The new registers are scan flops (SDFH of the synthesized drive and flavour). Each group (the register file's 20 and
-  each lane's 65) is stitched, nearest first, into the core-clock chain at the link between two base registers closest to
-  the group, with the shift enable of that link. The scan shift simulation runs through every chain.
-
-Routing and repair
-~~~~~~~~~~~~~~~~~~
-
-The stage runs in two sessions, each with its database: ``eco/output_range/eco.tcl`` edits, places, clocks, stitches and
-repairs, and writes the placed database with the list of nets whose pins changed; ``eco/output_range/eco_route.tcl``
-routes them. Only those nets lose their wires, before the global route, which plans every net without wires around the
-kept wires of the rest; the detailed router then routes them and the rest keep their routes. (make-6's fourth and sixth
-ECO runs removed the wires after the global route, so 507 base nets with new pins reached the detailed router with
-release 1.1's guides, and its first pass left about 20,000 markers.) Should the router find a pin without an access point, the nets of that cell lose their wires
-and the route repeats, as in the base's ECO stage. Markers that the router leaves, on new wires or on the base's own (make-6's base kept 159
-end-of-line markers from its own ECO round), are cleared by routing the nets they name again, up to two rounds while the
-count falls. Repair comes first and sizes only new cells; base cells are untouchable, base nets are not. Clock wires are
-estimated on M5, as in the base's own global-route and route stages. The stage buffers the new logic itself, since
-``repair_design`` stops on the untouchable base loads and ``repair_timing``'s buffering stops where a base load is
-untouchable (RSZ-3006): a net with more than 12 new loads gets a buffer for each group of at most 12 (the skid entry's
-enable drove 57 loads from one NOR2x1, 704 ps of slew at SS, in make-6's fourth ECO run), a new driver over its slew or
-capacitance limit takes the next drive, and a base driver that the new loads overload gets a buffer ahead of those loads
-alone. Setup repair of the new logic then sizes and swaps flavours only. Delay cells go at register inputs under the hold
-margin at FF, with 4 ps to spare, on paths through new cells, and at every base endpoint under 5 ps at FF on the base's own
-extraction, read before any edit (make-6's base missed hold at FF by 0.94 ps at one register, which its swap stage did not
-mend). Then come the base's swap stage (threshold-voltage swaps on the
-routed wires, judged in one-corner sessions), from a copy of the base's stage scripts with one patch
-(``eco/output_range/swap.patch``) that leaves out its clock swaps, since the ECO keeps the clock tree (in make-6's eighth
-ECO run they took three leaf buffers from SLVT to LVT, which ``frozen`` reported), then a late hold repair of the ECO's
-own (``eco/output_range/eco_hold.tcl``): a delay cell at each register input that the swap stage's one-corner sessions
-left under the hold margin at FF, placed with every other cell locked and routed with only its nets re-planned (make-6's
-ninth ECO run: 9 inputs, worst -4.04 ps, where the routed clock of the new registers came out earlier than on the
-estimates), and the finish stage (fill, GDS, SPEF) on the ECO's own folder
-(``build/eco/output_range/flow``). The hand-off views, the view check, the scan shift simulation and our own clock and area
-scripts then run on the ECO database.
-
-Judgement
-~~~~~~~~~
-
-The ECO's configuration (``signoff/fonyod_dsc_output_range.toml``) includes the same locked limits, judges the patched RTL,
-model and bench, and compares the ECO database with release 1.1's final database in ``[frozen]``: ports, pins, pin order,
-outline, placement and the clock tree are kept. The netlist and its logic change by design, and the base layers change where
-new cells and their wires go. The new registers are new clock sinks and are listed as exceptions (``range_*``, and in
-each lane ``frame_*`` and ``stage_*``), as are the copies of leaf buffers that clock them (``eco_clock_*``). The other new cells are named ``eco_*`` and change no kept kind, so they are not
-listed: an exception that matches no change fails.
-
-Its goals on the frozen figures come from the difference above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - goal
-     - derivation
-   * - ``cells_added``
-     - at most 2,200
-     - 1,697 cells of the difference with the clamp stage ahead of the skid entry (1,384 with the clamp in the output
-       stage), about 15% more for buffers and hold delay cells on the new paths (make-5 added 9% to its difference), and
-       about 130 repeaters and leaf copies (100 repeaters and 27 copies in the stage's placement of make-6's ninth ECO run,
-       counted before its route; the goal was 2,000 before these were added)
-   * - ``cells_removed``
-     - 0
-     - base cells left without a load stay in place with their outputs open
-   * - ``cells_moved``
-     - 0
-     - base cells are locked during placement
-   * - ``nets_rerouted``
-     - at most 1,200
-     - on make-6's base, 386 base nets take new loads and 258 pins leave theirs (with the clamp in the output stage, 190
-       and 120), plus clock leaves, scan links and their shift enables (about 40), about 700 in all, and room for the neighbours that the detailed router moves on the way
-
-Every target of the requirements is held on the ECO database as on the base. ``core_clk`` skew is the tightest: it passed
-our own 80 ps bar by 2.0 ps on make-4, and new sinks are the likeliest way to lose it, so new registers only join leaves
-that already carry base registers near them.
+A programmable output range (``OUTPUT_RANGE`` at 0x028, a clamp of every pixel component in each lane) was planned as
+release 1.2, a functional ECO on release 1.1's routed database. It is deferred and was never signed off, and release 1.1.1
+does not contain it. Its plan, its review, the RTL, model and bench patches, the ECO stages and its sign-off configuration
+are complete at commit fa5df96, where ``make eco-final`` builds it on release 1.1's final database and ``make eco-signoff``
+judges it. The scripts and patches stay in ``eco/output_range/`` and ``signoff/fonyod_dsc_output_range.toml``, outside the
+build and CI.

@@ -6,10 +6,10 @@ CHECKS       = $(PROJECT_ROOT)/scripts
 
 .PHONY: cts route eco finish views picture backend-checks
 
-# The stages after placement run on a fixed number of threads, so that they repeat exactly: 8, and 12 for the two
+# The stages after placement run on a fixed number of threads, so that they repeat exactly: 8, and 12 for the three
 # that route in detail.
 $(FLOW_OUT)/4_1_cts.odb $(FLOW_OUT)/5_1_global_route.odb $(FLOW_OUT)/5_4_swap.odb $(FLOW_OUT)/6_final.odb: NUM_CORES := 8
-$(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_eco.odb: NUM_CORES := 12
+$(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/5_3_eco.odb $(FLOW_OUT)/5_5_hold.odb: NUM_CORES := 12
 
 $(FLOW_OUT)/4_1_cts.odb: $(FLOW_OUT)/3_2_place.odb $(BACKEND_DIR)/cts.tcl $(BACKEND_DIR)/scan_order.tcl $(CLOCK_TCL) $(REPORT_TCL)
 	$(call stage,cts)
@@ -35,10 +35,11 @@ $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/5_2_route.odb $(BACKEND_DIR)/eco.tcl $(BACK
 # margins, a second round of swaps mends those, and the same sessions report what is left.
 MARGIN_RUNS = func_slow func_fast shift_slow shift_fast
 
-# The four sessions of round $(1) on database $(2) run side by side, two threads each.
+# The four sessions of round $(1) on database $(2) run side by side, two threads each, on the swap stage's extraction
+# or on the SPEF named in $(3).
 margin_checks = cd $(PROJECT_ROOT) && rm -f $(FLOW_OUT)/reports/margins_$(1)_*.txt && \
   for run in $(MARGIN_RUNS); do \
-    FLOW_OUT=$(FLOW_OUT) DATABASE=$(2) SPEF=$(FLOW_OUT)/eco_swap_before.spef MODE=$${run%_*} CORNER=$${run\#*_} \
+    FLOW_OUT=$(FLOW_OUT) DATABASE=$(2) SPEF=$(or $(3),$(FLOW_OUT)/eco_swap_before.spef) MODE=$${run%_*} CORNER=$${run\#*_} \
     MARGIN_REPORT=$(FLOW_OUT)/reports/margins_$(1)_$$run.txt \
       openroad -no_init -threads 2 -exit $(BACKEND_DIR)/margin_check.tcl > $(FLOW_OUT)/logs/margins_$(1)_$$run.log 2>&1 & \
   done; wait; \
@@ -58,9 +59,18 @@ $(FLOW_OUT)/5_4_swap.odb: $(FLOW_OUT)/5_3_eco.odb $(BACKEND_DIR)/eco_swap.tcl $(
 	$(call margin_checks,final,$@.part)
 	mv $@.part $@
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_4_swap.odb $(BACKEND_DIR)/finish.tcl $(BACKEND_DIR)/def_stubs.py \
-  $(BACKEND_DIR)/layout_image.py $(REPORT_TCL)
+# What the swap stage's flavour swaps leave under the hold margin gets delay cells on the routed database, and only
+# their nets are routed again.
+$(FLOW_OUT)/5_5_hold.odb: $(FLOW_OUT)/5_4_swap.odb $(BACKEND_DIR)/hold_fix.tcl $(BACKEND_DIR)/eco_procs.tcl \
+  $(BACKEND_DIR)/margins.tcl $(CLOCK_TCL) $(REPORT_TCL)
+	$(call stage,hold_fix,HOLD_OUTPUT=$@.part)
+	mv $@.part $@
+
+# The one-corner sessions judge the final database's own extraction once more (reports/margins_late_*).
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/5_5_hold.odb $(BACKEND_DIR)/finish.tcl $(BACKEND_DIR)/def_stubs.py \
+  $(BACKEND_DIR)/layout_image.py $(BACKEND_DIR)/margin_check.tcl $(REPORT_TCL)
 	$(call stage,finish)
+	$(call margin_checks,late,$@,$(FLOW_OUT)/6_final.spef)
 
 cts: $(FLOW_OUT)/4_1_cts.odb
 

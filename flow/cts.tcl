@@ -470,13 +470,50 @@ foreach branch $branches {
 }
 
 # LATE LEAVES FOR THE RECONSTRUCTION LOOP
-# The loop registers on each leaf net move behind buffers of their own. The weakest buffer comes first, and a
-# leaf whose registers then land late is given a stronger one.
-set recon_target [expr {$common + [dict get $skew_plan recon_loop offset]}]
-set recon_leaves {}
+# The loop registers of each leaf move behind chains of their own, at most 6 registers a chain, since a weak buffer
+# with 10 registers reached 64 ps of slew at TT (run route-2). The plan bounds every pin, and the leaves that feed
+# the chains spread over the whole register skew, so each chain is trimmed on its own: its last buffer is resized,
+# a stage is added where its registers land early, and a chain whose registers land late even with the strongest
+# buffer moves up to the net that feeds its leaf buffer, one stage earlier.
+set recon_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set recon_window 4.0
+
+proc build_recon_chain {chain} {
+  global recon_sizes
+  set block [ord::get_db_block]
+  set index [dict get $chain index]
+  set members [dict get $chain members]
+  foreach iterm $members {
+    $iterm disconnect
+  }
+  for {set stage 0} {[set inst [$block findInst clk_recon_loop_${index}_$stage]] ne "NULL"} {incr stage} {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set feed [dict get $chain [expr {[dict get $chain level] ? "parent" : "leaf"}]]
+  set stages [dict get $chain stages]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set master [expr {$stage < $stages - 1 ? "BUFx4_ASAP7_75t_L" : [lindex $recon_sizes [dict get $chain size]]}]
+    set feed [add_clock_buffer clk_recon_loop_${index}_$stage $master [centroid $members] $feed]
+  }
+  foreach iterm $members {
+    $iterm connect $feed
+  }
+}
+
+# Arrivals of a chain's registers less the target, lowest, highest and their middle
+proc recon_error {chain target} {
+  set values [lmap iterm [dict get $chain members] {expr {[nominal_arrival [sta_pin $iterm]] - $target}}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list $low $high [expr {($low + $high) / 2.0}]]
+}
+
+set recon_chains {}
 set index 0
 foreach entry $leaves {
-  set net [lindex $entry 0]
+  lassign $entry net driver
   set members {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -486,39 +523,110 @@ foreach entry $leaves {
     }
   }
   if {![llength $members]} continue
-  # A weak buffer with 10 registers reached 64 ps of slew at TT (run route-2), so each serves at most 6.
+  # A leaf behind a clock gate keeps its chains below the gate.
+  set parent ""
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   foreach group [split_sinks $members 6] {
-    set name clk_recon_loop_$index
-    move_sinks $group [add_clock_buffer $name BUFx2_ASAP7_75t_L [centroid $group] $net]
-    [$block findInst $name] setPlacementStatus PLACED
-    lappend recon_leaves [list [$block findInst $name] $group]
+    set chain [dict create index $index members $group leaf $net parent $parent level 0 stages 1 size 0 \
+                 direction 0 done 0 previous {} previous_error 0.0]
+    build_recon_chain $chain
+    lappend recon_chains $chain
     incr index
   }
 }
-if {![llength $recon_leaves]} {
+if {![llength $recon_chains]} {
   error "offset group recon_loop matches no register"
 }
-foreach master {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+
+# Each round moves every chain outside the window one step, late chains towards stronger or fewer stages and early
+# ones the other way. A chain that crosses the target keeps the better of its last two settings.
+for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
   update_arrivals
-  set resized 0
-  foreach leaf $recon_leaves {
-    lassign $leaf buffer members
-    if {[mean_arrival $members] > $recon_target + 5.0} {
-      $buffer swapMaster [$db findMaster $master]
-      incr resized
+  set recon_target [expr {[common_arrival] + [dict get $skew_plan recon_loop offset]}]
+  set moved 0
+  set next {}
+  foreach chain $recon_chains {
+    lassign [recon_error $chain $recon_target] low high middle
+    set direction [expr {$middle > $recon_window ? 1 : ($middle < -$recon_window ? -1 : 0)}]
+    if {[dict get $chain done] || $direction == 0} {
+      lappend next $chain
+      continue
     }
+    if {[dict get $chain direction] == -$direction} {
+      if {abs($middle) > abs([dict get $chain previous_error])} {
+        set chain [dict merge $chain [dict get $chain previous]]
+        build_recon_chain $chain
+        incr moved
+      }
+      dict set chain done 1
+      lappend next $chain
+      continue
+    }
+    set setting [dict filter $chain key level stages size]
+    set level [dict get $chain level]
+    set stages [dict get $chain stages]
+    set size [dict get $chain size]
+    set last [expr {[llength $recon_sizes] - 1}]
+    if {$direction > 0} {
+      if {$size < $last} {
+        incr size
+      } elseif {$stages > 1} {
+        incr stages -1
+        set size 0
+      } elseif {$level == 0 && [dict get $chain parent] ne ""} {
+        set level 1
+        set size 0
+      } else {
+        dict set chain done 1
+        lappend next $chain
+        continue
+      }
+    } else {
+      if {$size > 0} {
+        incr size -1
+      } elseif {$stages < 3} {
+        incr stages
+        set size $last
+      } else {
+        dict set chain done 1
+        lappend next $chain
+        continue
+      }
+    }
+    dict set chain previous $setting
+    dict set chain previous_error $middle
+    dict set chain direction $direction
+    dict set chain level $level
+    dict set chain stages $stages
+    dict set chain size $size
+    build_recon_chain $chain
+    lappend next $chain
+    incr moved
   }
-  if {!$resized} break
+  set recon_chains $next
+  puts "recon_loop trim, round $round: $moved chains changed"
+  if {!$moved} break
 }
 estimate_parasitics -placement
 update_arrivals
+set recon_target [expr {[common_arrival] + [dict get $skew_plan recon_loop offset]}]
 set recon_pins {}
-foreach leaf $recon_leaves {
-  lappend recon_pins {*}[lindex $leaf 1]
+set recon_low 1e9
+set recon_high -1e9
+foreach chain $recon_chains {
+  lappend recon_pins {*}[dict get $chain members]
+  lassign [recon_error $chain $recon_target] low high
+  set recon_low [expr {min($recon_low, $low)}]
+  set recon_high [expr {max($recon_high, $high)}]
+  puts [format "clk_recon_loop_%d: level %d, %d stages, %s, %d registers, %+.1f to %+.1f ps from target" \
+          [dict get $chain index] [dict get $chain level] [dict get $chain stages] \
+          [lindex $recon_sizes [dict get $chain size]] [llength [dict get $chain members]] $low $high]
 }
-puts [format "recon_loop: %d leaves, %d registers, %.1f ps against %.1f" [llength $recon_leaves] [llength $recon_pins] \
-        [mean_arrival $recon_pins] $recon_target]
+puts [format "recon_loop: %d chains, %d registers, %.1f ps against %.1f, pins %+.1f to %+.1f ps from it" \
+        [llength $recon_chains] [llength $recon_pins] [mean_arrival $recon_pins] $recon_target $recon_low $recon_high]
 
 # PLACEMENT OF THE TREE
 # Tree buffers, resized gates and dummy loads land in the densest bands, next to the walls, and the stock search

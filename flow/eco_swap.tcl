@@ -28,6 +28,12 @@ stage_report ${name}_before
 
 if {$round eq "first"} {
 
+# RECONSTRUCTION LOOP CHAINS
+# The tree stage trims each chain on placement estimates. Chains that the route leaves more than 6 ps from the plan
+# are brought back by flavour first, so that the timing swaps below see their clocks as they stay.
+set recon_swaps [trim_recon_chains $skew_plan 6.0 [expr {$hold_margin + 1.0}] 10.0]
+puts "eco swap: $recon_swaps reconstruction loop chain cells swapped"
+
 # SWAPS ON THE ROUTED WIRES
 # The ECO's re-route moves wires, and the paths it leaves under their targets are mended here by flavour alone, so
 # the wires stay as routed. Setup and hold keep 1 ps over their margins, for the difference between this extraction
@@ -50,6 +56,7 @@ set hold_goals [margin_goals [glob -nocomplain $flow_out/reports/margins_first_*
 set setup_swaps [expr {[dict size $setup_goals] ? [swap_for_setup 0.0 $setup_goals] : 0}]
 set hold_swaps [expr {[dict size $hold_goals] ? [swap_for_hold_goals $hold_goals $hold_margin 10.0] : 0}]
 set clock_swaps 0
+set recon_swaps 0
 
 }
 puts "eco swap, $round round: $setup_swaps cells to SLVT for setup, $hold_swaps cells to a slower flavour for hold, $clock_swaps clock cells to a slower flavour for skew"
@@ -68,6 +75,7 @@ set report [open $flow_out/reports/$name.txt a]
 puts $report "setup_swaps $setup_swaps"
 puts $report "hold_swaps $hold_swaps"
 puts $report "clock_swaps $clock_swaps"
+puts $report "recon_swaps $recon_swaps"
 close $report
 set stage_name $name
 source [file join [file dirname [info script]] timing_report.tcl]

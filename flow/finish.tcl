@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_OUT)/5_4_swap.odb
+set stage_input $::env(FLOW_OUT)/5_5_hold.odb
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 set block [ord::get_db_block]

@@ -308,6 +308,60 @@ proc trim_early_sinks {clock plan limit margin hold_target reserve} {
   return $total
 }
 
+# Chains of the reconstruction loop group (clk_recon_loop_N_K, from the tree stage) whose registers land more than
+# window ps from the plan, on the routed wires. A late chain takes SLVT and an early one RVT, a stage at a time from
+# its last, and a swap stays only where it brings the chain nearer the plan and keeps the timing of its registers
+# (hold at their inputs and outputs, setup through them) at its targets or where it was.
+proc trim_recon_chains {plan window hold_target reserve} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_recon_loop_(\d+)_(\d+)$} [$inst getName] -> index stage]} {
+      dict lappend chains $index [list $stage $inst]
+    }
+  }
+  set target [expr {[common_arrival] + [dict get $plan recon_loop offset]}]
+  set total 0
+  dict for {index stages} $chains {
+    set stages [lmap entry [lsort -integer -decreasing -index 0 $stages] {lindex $entry 1}]
+    set sinks [net_sinks [[output_pin_iterm [lindex $stages 0]] getNet]]
+    set registers [lmap iterm $sinks {$iterm getInst}]
+    set error [expr {[mean [lmap iterm $sinks {sink_arrival $iterm}]] - $target}]
+    if {abs($error) <= $window} continue
+    set flavour [expr {$error > 0 ? "SL" : "R"}]
+    foreach stage $stages {
+      set original [$stage getMaster]
+      set twin [flavour_twin $original $flavour]
+      if {$twin eq "NULL" || $twin eq $original} continue
+      set before {}
+      foreach inst $registers {
+        lappend before [expr {min([input_hold $inst], [get_property [output_pin $inst] slack_min])}] [setup_reserve $inst]
+      }
+      $stage swapMaster $twin
+      update_arrivals
+      set new_error [expr {[mean [lmap iterm $sinks {sink_arrival $iterm}]] - $target}]
+      set keep [expr {abs($new_error) < abs($error)}]
+      foreach inst $registers {held setup} $before {
+        set hold [expr {min([input_hold $inst], [get_property [output_pin $inst] slack_min])}]
+        if {$hold < min($held, $hold_target) || [setup_reserve $inst] < min($setup, $reserve)} {
+          set keep 0
+        }
+      }
+      if {!$keep} {
+        $stage swapMaster $original
+        update_arrivals
+        break
+      }
+      puts [format "recon chain %s: %s to %s, %+.1f to %+.1f ps from plan" $index [$stage getName] [$twin getName] \
+              $error $new_error]
+      set error $new_error
+      incr total
+      if {abs($error) <= $window} break
+    }
+  }
+  return $total
+}
+
 # Lowest and highest mean arrival in ps at a corner, and the pins with their arrivals from the earliest
 proc sink_spread {sinks corner} {
   set order {}
