@@ -9,7 +9,6 @@ PYTHON       ?= python3
 include flow/flow.mk
 include flow/backend.mk
 include tests/checks.mk
-include eco/output_range/eco.mk
 
 .PHONY: cases model-test bench mutants coverage stitch early check-floorplan ci signoff clean
 
@@ -48,26 +47,11 @@ SIGNOFF_FAILED = $(BUILD_DIR)/signoff_failed.txt
 
 .PHONY: signoff-command signoff-scripts
 
-# The release 1.2 ECO (eco/output_range/eco.mk) is built first on the base's final database, alone, because its detailed
-# route takes about 25 GB and a second one beside it ran out of memory on a 48 GB machine. The two sign-off runs then
-# go side by side, and our own scripts on both databases after them.
 signoff: $(FLOW_OUT)/6_final.odb
 	rm -f $(SIGNOFF_FAILED)
-	$(MAKE) eco-build
-	$(MAKE) -j2 signoff-command eco-signoff
-	$(MAKE) -j2 signoff-scripts eco-scripts
+	$(MAKE) -j2 signoff-command signoff-scripts
 	$(MAKE) check-margins || echo check-margins >> $(SIGNOFF_FAILED)
-	$(MAKE) check-margins MARGINS_REPORT=$(BUILD_DIR)/signoff_eco/report.json || echo eco-check-margins >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-
-.PHONY: eco-build eco-scripts
-
-eco-build: $(FLOW_OUT)/6_final.odb
-	$(MAKE) eco-final || echo eco-final >> $(SIGNOFF_FAILED)
-
-eco-scripts:
-	$(MAKE) eco-views || echo eco-views >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
 
 # The command takes 10 cores, and our own scripts run beside it on at most 4.
 signoff-command: $(FLOW_OUT)/6_final.odb

@@ -195,7 +195,8 @@ This case came from a second build of release 1.0 and changed the scan stitching
 Release 1.2 ECO review
 ----------------------
 
-The ECO plan in the specification ("Release 1.2 engineering change") was read against the requirements alone, with no other
+Release 1.2 is deferred (specification, "Release 1.2 engineering change"), and the stages and files that the rows name stand
+at commit fa5df96. Its ECO plan, the specification's "Release 1.2 engineering change" at that commit, was read against the requirements alone, with no other
 document and no source, and each failing case below was worked through the plan. Rows E10 and E11 come from the make-5 run, rows E12 to E15 from make-6's first ECO runs, rows E16 to E20 from make-6's fourth and later ECO runs, rows E21 to E25 from its eighth, and rows E26 to E28 from its ninth.
 
 .. list-table::

@@ -179,11 +179,6 @@ A lane offers a pixel with ``pixN_valid`` = 1 and holds ``pixN_data``, ``pixN_li
 Both lanes are independent. ``pixN_valid`` is 0 during a core reset and until the first pixel after it, and a pixel offered before
 a core reset is not offered again.
 
-Latency: in release 1.1 a pixel is offered in the core cycle after its lane takes it from the output sequencer. From
-release 1.2 each lane holds three registers, a clamp stage, a skid entry and the output register, and a pixel is offered
-two core cycles after its lane takes it, since the clamp to ``OUTPUT_RANGE`` has a cycle of its own. The output rate, the
-port timing and the handshake are the same in both releases.
-
 APB bus
 -------
 
@@ -215,8 +210,6 @@ All registers are 32 bits wide at word addresses. Bits not listed read 0 and ign
 registers are sampled by each engine at the start of each frame (chunk by the splitter at each frame's first word, while
 ``ENABLE`` acts on every word). The quantizer tables are read when each block is dequantized. Each level is scaled with the
 entries held when it is dequantized, so a write can reach part of the block in progress, and which of its levels is free.
-``OUTPUT_RANGE`` (release 1.2) is taken by each pixel lane when it accepts the first pixel of a frame from the output sequencer
-(see "Pixel lanes" for the latency).
 
 .. list-table::
    :header-rows: 1
@@ -275,13 +268,6 @@ entries held when it is dequantized, so a write can reach part of the block in p
      - RW
      - 4096
      - fullness at the start of a frame
-   * - 0x028
-     - ``OUTPUT_RANGE``
-     - 9..0 ``LOW``, 25..16 ``HIGH``
-     - RW
-     - ``LOW`` 0, ``HIGH`` 1023
-     - code range of both pixel lanes, taken by each lane at its frame start (release 1.2; in release 1.1 the address
-       holds no register and reads 0)
    * - 0x040 + 4i, i = 0..14
      - ``RC_THRESH_i``
      - 15..0
@@ -332,10 +318,6 @@ Where requests meet
    * - reorder SRAM (one port)
      - the write of a block's top line and the sequencer's reads
      - order is free. A read never passes the write of the same entry
-   * - ``OUTPUT_RANGE`` (release 1.2)
-     - an APB write and a lane's acceptance of a frame's first pixel in the same core cycle
-     - that frame keeps the range held before the write, and the written range applies from the lane's next frame. The
-       other lane takes whichever value it holds at its own frame start
    * - APB bridge
      - a new access while a timed-out request is still up
      - the new access waits for the handshake to return to zero, within its own 16-cycle limit

@@ -85,77 +85,48 @@ short on 2 of 38,624 endpoints in both modes (27 passed), and our skew script re
 and the skew's 2 ps of room do not cover every rebuild. Release 1.1's flow is left as released; the pending list
 ([signoff/pending](signoff/pending)) holds that miss and release 1.2's open slack.
 
-### Release 1.2 (not signed off)
+### Release 1.2 (deferred)
 
-Release 1.2 adds the `OUTPUT_RANGE` register (0x028), which clamps every component of each lane's pixels to a programmable
-code range ([specification](doc/specification.rst), "Output range"; [interface](doc/interface.rst)). It goes in as a
-functional ECO on release 1.1's routed database: release 1.1's RTL, constraints and flow are unchanged, the RTL, model and
-bench changes are patches in `eco/output_range/` that make applies to a copy under `build/eco/output_range/source`, and
-the ECO stage (`eco/output_range/eco.tcl`) edits the base's final database, found by query, with the edits that
-`eco/netlist_patch.py` derives from the synthesized copy. Its own sign-off configuration is
-`signoff/fonyod_dsc_output_range.toml`, with the same locked limits, a `[frozen]` table that starts from release 1.1's
-final database, and goals on cells added, moved and removed and on nets rerouted. The plan and its derivations are in the
-specification's "Release 1.2 engineering change", and its review in the design review's "Release 1.2 ECO review".
-
-Each lane clamps in a stage of its own ahead of its skid entry, so a pixel leaves the lane one core cycle later than in
-release 1.1; the output rate and the port timing are unchanged. The first build with the clamp in the output stage (run
-make-5) missed setup at SS by 12.9 ps after the swap stage, which decided that cycle, and its sign-off failed on a
-scan-stitch fault and slew, since fixed. A first clamp stage after the skid entry put the panel's ready onto the new
-enables and read -404 ps on placement estimates (make-6's first ECO run), which moved the stage ahead of the skid entry
-(runs/runs.rst, make-5 and make-6). The patched bench passes 18 of 18 items at 2246.7 Mpixel/s (`make eco-bench` on these patches), and the ECO
-configuration's `mutants` (2 of 2, the same two control survivors as release 1.1) and `coverage` (3 of 3) pass on them
-(`signoff run signoff/fonyod_dsc_output_range.toml --only lock,design,mutants,coverage`). CI on the ECO's `lock,design,bench`
-beside release 1.1's checks passed in 22.1 minutes on commit 4050693 (ci-10, beside the ECO's hand-off views, over the 20-minute aim; 13.3 minutes on 3882ae0 in ci-9). The ECO stage on
-make-6's base (`eco/output_range/eco.tcl`, then `eco/output_range/eco_route.tcl` for the route) buffers the new logic
-itself, sizes new drivers, repairs by sizing and flavour only, puts delay cells at the base's own hold misses at FF, and
-removes the changed nets' wires before the global route. New registers hang on copies of their clock leaf's buffer,
-far new nets get repeaters, the swap stage runs without clock swaps from a patched copy of the base's stage scripts, and a
-late hold repair (`eco/output_range/eco_hold.tcl`) puts delay cells at the inputs that the swap stage leaves under the hold
-margin. Its ninth run (runs/runs.rst, make-6, ninth ECO run) took 1 h 0 min to its routed database, about 10 min for the
-swap stage and 1 h 0 min for the late hold repair, whose 9 delay cells and 18 nets still cost 51 minutes of detailed route.
-Its sign-off met both timing margins (setup +8.475 ps at SS, hold +4.068 ps at FF, both modes), and every item under
-equiv, gatesim, rtl and frozen passed; those four checks failed only because their pending rows from the eighth run
-matched nothing (rows since removed). Three items stay open:
-core_clk port skew (47.3 ps against 44.45 ps at SS, from nine leaf copies on one parent net), slew at the loads of two new
-select drivers (62 pins, worst 365.8 ps against 320 ps), and the nets_rerouted goal (2,895 against 1,200, a derivation
-that undercounted). Our own checks on its database pass the view check, the scan shift through all 8 chains, the
-four-state check, insertion, offsets, hold area, SLVT share and utilization, and fail core_clk skew outside the offset
-groups: 105.1 ps against 80 ps (the eighth run: 84.4 ps; make-6's base: 83.5 ps), since the leaf copies' sinks came out
-early and their parents late. Release 1.2 is not signed off; each open item is in the pending list, and `make signoff` from a clean
-checkout has not run.
+Release 1.2 was to add the `OUTPUT_RANGE` register (0x028), a clamp of every pixel component in each lane to a programmable
+code range, as a functional ECO on release 1.1's routed database. It is deferred and was never signed off. At commit
+fa5df96 the ECO is complete and builds: `make eco-final` runs it on release 1.1's final database and `make eco-signoff`
+judges it with `signoff/fonyod_dsc_output_range.toml`, whose last sign-off (make-6's ninth ECO run) left core_clk port
+skew, slew at two new drivers' loads and the nets_rerouted goal open (runs/runs.rst, "make-6, ninth ECO run"). Its patches
+and stage scripts stay in `eco/output_range/`, with its configuration, outside the build and CI of later commits. The
+layout of this commit does not contain the register, and 0x028 reads 0.
 
 ## Targets and results
 
 Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/runs.rst). Unless a row says otherwise, the
 figures are release 1.1's, from make-4 at commit c4bd542 on an AMD EPYC machine with 15 cores: its `make signoff` and its
-sign-off run, which is the `signoff` command's run in that make. The last column is release 1.2's ECO database from make-6's ninth ECO run on make-6's base, on the same machine: its `make eco-signoff`, `make eco-checks` and one-corner margin sessions (runs/runs.rst).
+sign-off run, which is the `signoff` command's run in that make.
 
-| target | limit | release 1.1 result | run | release 1.2 ECO database (make-6's ninth ECO run) |
-|---|---|---|---|---|
-| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` in make-4's sign-off | 2246.7 Mpixel/s |
-| bench | every run passes | 17 of 17 items | make-4 | 18 of 18 items (patched bench) |
-| mutants, coverage, equivalence, gate-level simulation | pass | pass (2 control mutants survive, see below) | make-4 | mutants 2 of 2, coverage 3 of 3; every item of equiv and gatesim passes (the checks failed on stale pending rows, since removed) |
-| rtl check (registers against the RTL) | pass | passes; 2 of 56,182 compare points rest on 20,000 random cycles | make-4 | every item passes (check failed on a stale pending row); 2 of 56,632 compare points rest on 20,000 random cycles |
-| cells | about 50,000 | 109,131 placed, 114,873 routed, see below | make-4 | 116,901 routed, 2,014 added |
-| placed setup at SS, ideal clocks | core_clk WNS no worse than -44 ps | core_clk +1.6 ps, others met | make-4 | not applicable: the ECO keeps the base's placement |
-| setup and hold in both modes at SS, TT and FF, extracted | met | setup +10.9 ps at SS (func); hold +22.3 ps at SS, +13.4 ps at TT, +4.1 ps at FF, both modes | make-4 | setup +8.475 ps at SS (func); hold +22.0 ps at SS, +13.4 ps at TT, +4.068 ps at FF, both modes |
-| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +10.9 ps, hold +4.1 ps: both met, 0 of 8 figures short | `make check-margins` in make-4 | setup +8.48 ps, hold +4.07 ps in one-corner sessions on the final database: both met |
-| slew, capacitance and fanout at SS, TT and FF | within the limits | passes | make-4 | OPEN: 62 pins over 320 ps at SS (worst 365.8 ps); capacitance and fanout pass |
-| clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; sign-off's clock slew figure 53.5 ps, port skew 36.0 ps | make-4 | clock slew 59.6 ps passes; OPEN: core_clk port skew 47.3 ps at SS against 44.45 ps |
-| DRC, LVS, routing, parasitics | pass | pass (DRC on 118 of 588 windows, as the command draws them) | make-4 | pass |
-| release bars | `signoff run --release` passes on the same database | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items | release-1 | not run |
-| insertion delay per tree | 350 ps or less | core_clk 321.4 ps, fm_clk 261.5 ps, link_clk 218.0 ps, apb_clk 102.8 ps at SS | make-4, `scripts/check_insertion.tcl` | worst 329.1 ps at SS |
-| common core_clk arrival | 290 ps at SS | 250.3 ps | make-4 | 253.4 ps |
-| core_clk skew outside the offset groups | 80 ps or less | 78.0 ps at SS, 68.3 ps at FF | make-4, `scripts/check_skew.tcl` | FAIL: 105.1 ps at SS, 92.1 ps at FF |
-| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -61.1 ps (plan -60), lb_sram -27.0 ps (plan -30), recon_loop +12.3 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | make-4, `scripts/check_offsets.tcl` | within 7.8 ps of plan |
-| hold-fix cells | under 10% of cell area | 2.04% (3,313 cells, 335.3 of 16,443.7 um2) | make-4, `scripts/check_hold_area.tcl` | 2.04% (3,384 cells, 340.3 um2) |
-| SLVT share | at most 25% of cells | 19.39% (22,279 cells) | make-4, `scripts/check_slvt.tcl` | 19.18% (22,418 cells) |
-| utilization at the outline | 53% at the floorplan | 52.94% after the scan swap, 54.97% routed; outline frozen at 274.914 x 206.820 um | make-4 | 55.39% routed, outline unchanged |
-| scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | `make scan-shift` in make-4 | 8 chains, every chain passes |
-| no unknown control output after reset | none | none (2,118 core_clk cycles) | `make xcheck` in make-4 | none (2,118 core_clk cycles) |
-| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | `make -j2 view-check` in make-4 | passes: 0 of 168 figures off |
-| static IR drop per rail | 3% or less | VDD 2.21% (15.5 mV), VSS 2.17% (15.2 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.71% and 2.02% | make-4, `scripts/ir_region.py` | 2.66% (18.6 mV), sign-off's figure; our region script not run |
-| power on the workload | none set | 104.86 mW | make-4 | 106.4 mW |
+| target | limit | release 1.1 result | run |
+|---|---|---|---|
+| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` in make-4's sign-off |
+| bench | every run passes | 17 of 17 items | make-4 |
+| mutants, coverage, equivalence, gate-level simulation | pass | pass (2 control mutants survive, see below) | make-4 |
+| rtl check (registers against the RTL) | pass | passes; 2 of 56,182 compare points rest on 20,000 random cycles | make-4 |
+| cells | about 50,000 | 109,131 placed, 114,873 routed, see below | make-4 |
+| placed setup at SS, ideal clocks | core_clk WNS no worse than -44 ps | core_clk +1.6 ps, others met | make-4 |
+| setup and hold in both modes at SS, TT and FF, extracted | met | setup +10.9 ps at SS (func); hold +22.3 ps at SS, +13.4 ps at TT, +4.1 ps at FF, both modes | make-4 |
+| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +10.9 ps, hold +4.1 ps: both met, 0 of 8 figures short | `make check-margins` in make-4 |
+| slew, capacitance and fanout at SS, TT and FF | within the limits | passes | make-4 |
+| clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; sign-off's clock slew figure 53.5 ps, port skew 36.0 ps | make-4 |
+| DRC, LVS, routing, parasitics | pass | pass (DRC on 118 of 588 windows, as the command draws them) | make-4 |
+| release bars | `signoff run --release` passes on the same database | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items | release-1 |
+| insertion delay per tree | 350 ps or less | core_clk 321.4 ps, fm_clk 261.5 ps, link_clk 218.0 ps, apb_clk 102.8 ps at SS | make-4, `scripts/check_insertion.tcl` |
+| common core_clk arrival | 290 ps at SS | 250.3 ps | make-4 |
+| core_clk skew outside the offset groups | 80 ps or less | 78.0 ps at SS, 68.3 ps at FF | make-4, `scripts/check_skew.tcl` |
+| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -61.1 ps (plan -60), lb_sram -27.0 ps (plan -30), recon_loop +12.3 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | make-4, `scripts/check_offsets.tcl` |
+| hold-fix cells | under 10% of cell area | 2.04% (3,313 cells, 335.3 of 16,443.7 um2) | make-4, `scripts/check_hold_area.tcl` |
+| SLVT share | at most 25% of cells | 19.39% (22,279 cells) | make-4, `scripts/check_slvt.tcl` |
+| utilization at the outline | 53% at the floorplan | 52.94% after the scan swap, 54.97% routed; outline frozen at 274.914 x 206.820 um | make-4 |
+| scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | `make scan-shift` in make-4 |
+| no unknown control output after reset | none | none (2,118 core_clk cycles) | `make xcheck` in make-4 |
+| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | `make -j2 view-check` in make-4 |
+| static IR drop per rail | 3% or less | VDD 2.21% (15.5 mV), VSS 2.17% (15.2 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.71% and 2.02% | make-4, `scripts/ir_region.py` |
+| power on the workload | none set | 104.86 mW | make-4 |
 
 The placed design has 109,131 cells against the planned 50,000. It holds 18,048 flops, and each flop is a cell: the three
 entropy decoders of an engine hold 1,776 (landing register, two-word funnel and aligned window), the two block-buffer entries
@@ -250,19 +221,16 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 
 | command | does |
 |---|---|
-| `bash .ci/run` | the test command: model self-test, generated cases and signoff `lock,design,bench,mutants,coverage`, side by side with the flow through scan stitching, then `signoff --early` on the stitched database beside detailed placement, and the floorplan check and its bad inputs on the placed database; beside them, release 1.2's patched copy, its generated cases, its model self-test and `signoff` `lock,design,bench` on the ECO configuration |
+| `bash .ci/run` | the test command: model self-test, generated cases and signoff `lock,design,bench,mutants,coverage`, side by side with the flow through scan stitching, then `signoff --early` on the stitched database beside detailed placement, and the floorplan check and its bad inputs on the placed database; beside them, our own database checks on their bad inputs (`tests/cases/arrivals_*`, `cells_*`, `layout_crowded.txt`, `margins_signoff8.json`) |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make mutants`, `make coverage` | the function checks of `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
-| `make cts route eco finish` | clock trees with offset groups and scan order, global and detailed routing, the ECO round and threshold-voltage swaps, fill and GDS |
+| `make cts route eco finish` | clock trees with offset groups and scan order, global and detailed routing, the ECO round and threshold-voltage swaps, the hold stage's delay cells, fill and GDS |
 | `make views` | hand-off views from the final database: netlist, abstract LEF, SPEF, SDC per mode, early and late Liberty per mode at SS, TT and FF, GDS |
 | `make picture` | the layout picture of the final database, each cell in the colour of its unit, into `build/flow/figures/` |
 | `make -j2 view-check` | the abstract and both timing models in a wrapper against the flat routed block, both with the whole SDC, per mode and corner, into `build/view_check/` |
 | `make check-margins` | sign-off's worst setup at SS and hold at FF against the timing margins, from `build/signoff_full/report.json` |
 | `make xcheck`, `make scan-shift` | the four-state reset check in Icarus, and the scan shift simulation of the placed netlist |
-| `make eco-source`, `make eco-synth`, `make eco-bench` | release 1.2: the patched copy of the sources, its synthesis with the base's settings, and `signoff` `lock,design,bench` on the ECO configuration |
-| `make eco-edits`, `make eco-stage`, `make eco-final` | release 1.2: the netlist edits against the base's final database, the ECO stage on that database, and the swap and finish stages on the ECO's folder `build/eco/output_range/flow` |
-| `make eco-views`, `make eco-checks`, `make eco-signoff` | release 1.2: hand-off views, view check, scan shift and our own checks, and the whole `signoff` run, on the ECO database |
-| `make signoff` | release 1.1 to GDS (or its saved final database when `build/` is kept), then the release 1.2 ECO on it, then both `signoff` runs side by side, then the views and our own checks on both databases and the timing margins of both runs (release 1.1 alone took about 3 h 03 min on the AMD EPYC machine of make-4 and 6 h 51 min on the Xeon machine of make-2; stage times in runs/runs.rst; outside CI) |
+| `make signoff` | the layout to GDS (or its saved final database when `build/` is kept), then the `signoff` run beside the views and our own checks, then the timing margins of that run (stage times in runs/runs.rst; outside CI) |
 
 `build/` is where every run writes. It can be a link to a cache folder.
