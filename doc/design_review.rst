@@ -167,7 +167,8 @@ These cases were found by reading the plan. Each held for the plan and was settl
 Release review
 --------------
 
-This case came from a second build of release 1.0 and changed the scan stitching and the timing closure of the flow.
+Row T1 came from a second build of release 1.0 and changed the scan stitching and the timing closure of the flow. Rows T2 to
+T4 came from make-6 and from failing cases against release 1.1, and are mended in release 1.1.1.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,28 @@ This case came from a second build of release 1.0 and changed the scan stitching
        SS and hold +4.1 ps at FF, and ``make check-margins`` with 0 of 8 figures short. The build of the same flow on the
        Xeon machine (make-3) read +12.4 ps and +4.75 ps
 
+   * - T2
+     - medium
+     - make-6, a rebuild of release 1.1, ended 0.94 ps short of hold at FF on two register inputs of engine 0's block buffer,
+       which the swap stage's flavour swaps could not mend.
+     - A hold stage after the swaps puts a delay cell at each register input that the final one-corner sessions leave under
+       the hold margin, and routes only their nets (specification, timing margins).
+     - make-7 (runs record)
+   * - T3
+     - high
+     - With ``CONTROL.ENABLE`` at 0, a word that the splitter held for rate-buffer or start-queue room kept ``rx_ready`` at 0,
+       so no later word was taken and discarded until the lanes ran again.
+     - The splitter takes a word that is not kept (``ENABLE`` at 0, or outside a frame) while the held word waits, and the
+       held word moves later in its order.
+     - bench ``disable_stalled``, rate buffers full and start queues full, at ``BLOCK_BUFFERS`` 2 and 1
+   * - T4
+     - medium
+     - The offset check compared only each group's mean with the plan, so a group spread around its plan passed (cts-1:
+       ``recon_loop`` pins -24.8 to +77.6 ps around a mean of +8.4 ps).
+     - Every pin of a group is held within 15 ps of its planned offset. The tree stage trims each ``recon_loop`` chain on its
+       own, and the swap stage trims the routed chains by flavour.
+     - ``scripts/check_offsets.tcl`` with its bad inputs ``arrivals_spread_group.csv`` and ``arrivals_one_pin_off.csv`` in CI;
+       make-7 (runs record)
 
 Release 1.2 ECO review
 ----------------------

@@ -118,7 +118,7 @@ sign-off run, which is the `signoff` command's run in that make.
 | insertion delay per tree | 350 ps or less | core_clk 321.4 ps, fm_clk 261.5 ps, link_clk 218.0 ps, apb_clk 102.8 ps at SS | make-4, `scripts/check_insertion.tcl` |
 | common core_clk arrival | 290 ps at SS | 250.3 ps | make-4 |
 | core_clk skew outside the offset groups | 80 ps or less | 78.0 ps at SS, 68.3 ps at FF | make-4, `scripts/check_skew.tcl` |
-| offset groups against plan | within 15 ps, at most 120 ps | rb_sram -61.1 ps (plan -60), lb_sram -27.0 ps (plan -30), recon_loop +12.3 ps (plan +20); [doc/skew_plan.rst](doc/skew_plan.rst) | make-4, `scripts/check_offsets.tcl` |
+| offset groups against plan | every pin within 15 ps of its plan, plans at most 120 ps | group means only: rb_sram -61.1 ps (plan -60), lb_sram -27.0 ps (plan -30), recon_loop +12.3 ps (plan +20). Not judged per pin on a routed database; on placement estimates its tree stage spreads recon_loop from -19.1 to +20.3 ps and lb_sram from -15.9 to +7.6 ps around plan, a miss | make-4 (means), tree-1.1 (pins) |
 | hold-fix cells | under 10% of cell area | 2.04% (3,313 cells, 335.3 of 16,443.7 um2) | make-4, `scripts/check_hold_area.tcl` |
 | SLVT share | at most 25% of cells | 19.39% (22,279 cells) | make-4, `scripts/check_slvt.tcl` |
 | utilization at the outline | 53% at the floorplan | 52.94% after the scan swap, 54.97% routed; outline frozen at 274.914 x 206.820 um | make-4 |
