@@ -9,81 +9,56 @@ carries the panel compensation engine's 256-bit table bus across the die. It is 
 
 ![final layout](runs/layout_final.png)
 
-The picture shows the final database of run make-4 (release 1.1, 275 x 207 um), drawn by `make picture` with `flow/layout_boxes.tcl` and
-`flow/layout_picture.py`. SRAMs are dark red, and every standard cell has the colour of its unit: entropy decoders and rate
-buffers in blue, dequantizer and transform in orange, reconstruction in green, reorder and output lanes in purple, stream input
-in teal, table bus in pink and registers in olive. A cell whose instance name gives its unit keeps it (19,398 of the 114,873,
-clock gates among them). Clock-tree buffers take the unit that most of the registers below them belong to, and dummy clock loads
-follow their driver (934 cells). The other 94,539 cells are coloured by a walk over the signal nets, outwards from the
-coloured cells, in which each cell takes the unit that most of its nearest coloured drivers and loads carry. Buffers first take
-only their loads into account, so hold and repair buffers join the registers that they feed. Two cells stay grey, the tie cells
-of the constant slice tags on the pixel outputs (`pix0_slice`, `pix1_slice`), because they reach no register. The decoders fill
-the north half on both sides of the rate-buffer pair, engine 0 to the west and engine 1 to the east, and engine 1's reach under
-the pair to the middle of the die. The stream input runs along the north edge beside the pair, and the register file sits in the
-north-east corner. Engine 0's transform lies across the middle of the west half. Engine 1's lies between the two reorder pairs,
-beside a blue strip of engine 0's block buffer (part of the decoder hierarchy), and engine 1's dequantizer extends east above
-its own reorder SRAMs. Reconstruction fills the channels between the line-buffer walls and the reorder SRAMs, and the reorder
-logic sits along the south edge, mostly in the corners under the walls. The finish stage's own picture of the GDS of make-4 is
+The picture shows the final database of run make-7 (release 1.1.1, 275 x 207 um), drawn by `make picture` with
+`flow/layout_boxes.tcl` and `flow/layout_picture.py`. SRAMs are dark red, and every standard cell has the colour of its unit:
+entropy decoders and rate buffers in blue, dequantizer and transform in orange, reconstruction in green, reorder and output
+lanes in purple, stream input in teal, table bus in pink and registers in olive. A cell whose instance name gives its unit
+keeps it (19,384 of the 116,474, clock gates among them). Clock-tree buffers take the unit that most of the registers below
+them belong to, and dummy clock loads follow their driver (976 cells). The other 96,112 cells are coloured by a walk over the
+signal nets, outwards from the coloured cells, in which each cell takes the unit that most of its nearest coloured drivers and
+loads carry. Buffers first take only their loads into account, so hold and repair buffers join the registers that they feed.
+Two cells stay grey, the tie cells of the constant slice tags on the pixel outputs (`pix0_slice`, `pix1_slice`), because they
+reach no register. The decoders fill the north half on both sides of the rate-buffer pair, engine 0 to the west and engine 1
+to the east, and engine 1's reach under the pair to the middle of the die. The stream input runs along the north edge beside
+the pair, and the register file sits in the north-east corner and reaches down into engine 1's decoders. Engine 0's transform
+lies across the middle of the west half. Engine 1's lies between the two reorder pairs, beside a blue strip of engine 0's
+block buffer (part of the decoder hierarchy), and engine 1's dequantizer extends east towards its line-buffer wall.
+Reconstruction fills the channels between the line-buffer walls and the reorder SRAMs, and the reorder logic sits along the
+south edge, mostly in the corners under the walls. The finish stage's own picture of the GDS of make-7 is
 `runs/layout_final_gds.png`.
 
 ## Status
 
-Release 1.1 is commit c4bd542. `make signoff` from a clean checkout of it, with an empty build folder on an AMD EPYC
-machine with 15 cores, rebuilt the layout from the RTL and ended with `SIGNOFF PASS fonyod_dsc: 28 passed` and every one
-of our own checks passed (run make-4, check lines in [runs/make4_summary.txt](runs/make4_summary.txt)). The clone started
-at commit 475fb51 and was brought to c4bd542 during synthesis; the one file that differs, the sign-off configuration, is
-read by no stage of the flow. Sign-off's own worst slack is +10.9 ps of setup at SS (func) and +4.1 ps of hold at FF (func
-and shift), against margins of 5.0 and 3.0 ps. `signoff run --release` on the same database, with the
-pending list empty, printed `SIGNOFF PASS fonyod_dsc: 29 passed` (run release-1, check lines in
-[runs/release1_summary.txt](runs/release1_summary.txt)).
+Release 1.1.1 mends a defect of release 1.1 and lays the block out anew. With `CONTROL.ENABLE` at 0 the splitter stopped
+taking stream words while a word held from before waited for rate-buffer or start-queue room; it now takes and discards
+them, and the bench's `disable_stalled` run fails on the former splitter and passes on this one. Every clock pin of an
+offset group is now held within 15 ps of its plan, not only the group's mean: the tree stage trims each `recon_loop` chain
+on its own, and the swap stage trims the routed chains by flavour. A hold stage after the swap stage puts delay cells where
+flavour swaps leave hold under its margin (make-6 ended 0.94 ps short there).
 
-The same flow built on the Xeon machine of make-2 (2.0 GHz, 15 cores, run make-3) reached +12.4 ps of setup and
-+4.75 ps of hold in sign-off; its sign-off failed only on the two rows of release 1.0 that the pending list still held,
-under which nothing failed any more, and its databases were lost with that machine before the release run ended. The two
-builds are equal to the tenth of a ps up to the global route and part in detailed routing (runs make-3 and make-4 in
-[runs/runs.rst](runs/runs.rst)).
+The layout of release 1.1.1 is run make-7, built by `make` from an empty build folder on an AMD EPYC machine with 15 cores,
+in a checkout whose files were those of commit 1ebcc1f when each stage read them (later commits change only documents,
+records, the pending list and the recorded sign-off figures). Its `make signoff` ran the sign-off command beside the views
+and our own checks. The sign-off run failed only on `slack`, and there only on the two pending rows of make-6, under which
+nothing failed any more (27 passed). The rows were then removed, and `signoff run --release` on the same database, with
+the pending list empty, printed RELEASE_VERDICT. Sign-off's worst slack is +8.2 ps of setup at SS (func) and +4.5 ps of
+hold at FF (func and shift), against margins of 5.0 and 3.0 ps. Every offset-group pin lies within 13.9 ps of its plan,
+and our own checks passed (OWN_CHECKS; check lines in [runs/make7_summary.txt](runs/make7_summary.txt)).
 
-Release 1.0 (commit fd0c4b5) was signed off on one build only (make-2 and signoff-8). A second rebuild of it on another
-15-core machine (2.45 GHz) missed hold at FF by 0.26 ps in both modes on the port path from `scan_in[0]` to chain 0's
-first register (run rebuild-1). Release 1.1 answers that miss. Its changes, each with its reason in the specification and
-the runs:
-
-- Scan chains start and end next to their pins, and each starts on a register clocked no later at FF than its clock's
-  mean, which sign-off takes as the port reference (rebuild-1's chain 0 started 253 um away on a leaf 60 ps late).
-- Sign-off must keep 5 ps of setup at SS and 3 ps of hold at FF on every register input and port path, the spread seen
-  between the two builds of release 1.0 rounded up. The ECO and swap stages repair to those margins, and the swap stage
-  measures them in one-corner sessions as sign-off does. `make check-margins` holds sign-off's own figures to them. The
-  builds of release 1.1 differ by 1.5 ps of setup and 0.65 ps of hold (make-3 and make-4).
-- The global route takes the layer adjustments of grl-1 (0.65, 0.50 and 0.15), which cut the detailed route and left
-  10 ps more setup after it.
-- Every stage writes its database under a temporary name and renames it last, so a stopped stage leaves nothing that
-  make takes as done. The ECO routes again after a pin left without an access point (DRT-1231), which make-4 needed once.
-- The timing models take every value from the flat block timed with the whole SDC (views-2).
-- The global route repeats exactly on one machine at either thread count and with the maths library's vector paths off,
-  and make-3 and make-4 agree up to it on two different processors; detailed placement's mirroring once gave two results
-  from one database (det-1), and detailed routing parted make-3 from make-4. A build can therefore part from another,
-  and the margins are meant to cover that rather than a repeat.
-- The inverse transform's `row` registers, which synthesis merges with the reconstruction unit's equal stage registers,
-  are listed under `[[retimed]]` in the sign-off configuration, so that the release bar's register comparison pairs what
-  they feed (release-try).
+Release 1.1 is commit c4bd542, signed off on run make-4 (`make signoff` from a clean checkout on the same kind of machine:
+`SIGNOFF PASS fonyod_dsc: 28 passed`, and `signoff run --release`: 29 passed, run release-1; check lines in
+[runs/make4_summary.txt](runs/make4_summary.txt) and [runs/release1_summary.txt](runs/release1_summary.txt)). A rebuild of
+its flow (make-6) missed hold at FF by 0.94 ps on two endpoints, and on its tree stage, rerun beside make-7 (tree-1.1), the
+`recon_loop` pins spread from -19.1 to +20.3 ps around their plan on placement estimates, so release 1.1 does not meet
+the offset target pin by pin. Release 1.0 (commit fd0c4b5) was signed off on one build only (make-2 and signoff-8), and a
+rebuild of it missed hold at FF by 0.26 ps (rebuild-1), which release 1.1 answered with scan chains that start next to
+their pins, margins of 5 ps of setup and 3 ps of hold that the swap stage measures as sign-off does, and the other changes
+listed in the runs record.
 
 The release contains the RTL, the flow and constraints that rebuild the GDS from synthesis, the sign-off configuration, our own
 checks, the hand-off views that `make views` writes (GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, early and
 late Liberty models per mode at SS, TT and FF), the [integration notes](doc/integration.rst) and the
 [skew plan](doc/skew_plan.rst).
-
-Closed on this layout: the rtl check passes, since synthesis maps register arrays to flops word by word (run place-4); hold
-cells stay near 2% of the cell area once the scan chains follow the clock leaves; one ECO round, which routes only the nets
-whose pins changed and those beside its changed cells, and a swap stage that applies its swaps to the database as routed
-replace the full-route rounds of eco-3; and two clock gates of engine 0's block buffer take RVT to bring the core_clk skew
-under 80 ps.
-
-A rebuild of release 1.1's flow from an empty build folder on another AMD EPYC machine (run make-6) equalled make-4
-through the global route and parted in detailed routing. Its sign-off failed on `slack` alone, with hold at FF 0.94 ps
-short on 2 of 38,624 endpoints in both modes (27 passed), and our skew script read 83.5 ps of core_clk skew against
-80 ps; its ECO round left 159 router markers, which sign-off's `routing` and `drc` did not find. So the 3 ps hold margin
-and the skew's 2 ps of room do not cover every rebuild. Release 1.1's flow is left as released; the pending list
-([signoff/pending](signoff/pending)) holds that miss and release 1.2's open slack.
 
 ### Release 1.2 (deferred)
 
@@ -97,38 +72,39 @@ layout of this commit does not contain the register, and 0x028 reads 0.
 
 ## Targets and results
 
-Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/runs.rst). Unless a row says otherwise, the
-figures are release 1.1's, from make-4 at commit c4bd542 on an AMD EPYC machine with 15 cores: its `make signoff` and its
-sign-off run, which is the `signoff` command's run in that make.
+Figures name the run they come from. Runs are listed in [runs/runs.rst](runs/runs.rst). Release 1.1.1's figures come from
+make-7's `make signoff` (its sign-off run, our own checks and the views) on an AMD EPYC machine with 15 cores, unless a row
+says otherwise. Release 1.1's come from make-4 at commit c4bd542 on the same kind of machine, in the run the last column
+names.
 
-| target | limit | release 1.1 result | run |
-|---|---|---|---|
-| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` in make-4's sign-off |
-| bench | every run passes | 17 of 17 items | make-4 |
-| mutants, coverage, equivalence, gate-level simulation | pass | pass (2 control mutants survive, see below) | make-4 |
-| rtl check (registers against the RTL) | pass | passes; 2 of 56,182 compare points rest on 20,000 random cycles | make-4 |
-| cells | about 50,000 | 109,131 placed, 114,873 routed, see below | make-4 |
-| placed setup at SS, ideal clocks | core_clk WNS no worse than -44 ps | core_clk +1.6 ps, others met | make-4 |
-| setup and hold in both modes at SS, TT and FF, extracted | met | setup +10.9 ps at SS (func); hold +22.3 ps at SS, +13.4 ps at TT, +4.1 ps at FF, both modes | make-4 |
-| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +10.9 ps, hold +4.1 ps: both met, 0 of 8 figures short | `make check-margins` in make-4 |
-| slew, capacitance and fanout at SS, TT and FF | within the limits | passes | make-4 |
-| clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; sign-off's clock slew figure 53.5 ps, port skew 36.0 ps | make-4 |
-| DRC, LVS, routing, parasitics | pass | pass (DRC on 118 of 588 windows, as the command draws them) | make-4 |
-| release bars | `signoff run --release` passes on the same database | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items | release-1 |
-| insertion delay per tree | 350 ps or less | core_clk 321.4 ps, fm_clk 261.5 ps, link_clk 218.0 ps, apb_clk 102.8 ps at SS | make-4, `scripts/check_insertion.tcl` |
-| common core_clk arrival | 290 ps at SS | 250.3 ps | make-4 |
-| core_clk skew outside the offset groups | 80 ps or less | 78.0 ps at SS, 68.3 ps at FF | make-4, `scripts/check_skew.tcl` |
-| offset groups against plan | every pin within 15 ps of its plan, plans at most 120 ps | group means only: rb_sram -61.1 ps (plan -60), lb_sram -27.0 ps (plan -30), recon_loop +12.3 ps (plan +20). Not judged per pin on a routed database; on placement estimates its tree stage spreads recon_loop from -19.1 to +20.3 ps and lb_sram from -15.9 to +7.6 ps around plan, a miss | make-4 (means), tree-1.1 (pins) |
-| hold-fix cells | under 10% of cell area | 2.04% (3,313 cells, 335.3 of 16,443.7 um2) | make-4, `scripts/check_hold_area.tcl` |
-| SLVT share | at most 25% of cells | 19.39% (22,279 cells) | make-4, `scripts/check_slvt.tcl` |
-| utilization at the outline | 53% at the floorplan | 52.94% after the scan swap, 54.97% routed; outline frozen at 274.914 x 206.820 um | make-4 |
-| scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | `make scan-shift` in make-4 |
-| no unknown control output after reset | none | none (2,118 core_clk cycles) | `make xcheck` in make-4 |
-| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | `make -j2 view-check` in make-4 |
-| static IR drop per rail | 3% or less | VDD 2.21% (15.5 mV), VSS 2.17% (15.2 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.71% and 2.02% | make-4, `scripts/ir_region.py` |
-| power on the workload | none set | 104.86 mW | make-4 |
+| target | limit | release 1.1.1 (make-7) | release 1.1 (make-4) | run for release 1.1 |
+|---|---|---|---|---|
+| output rate of both lanes | at least 2070 Mpixel/s | 2246.7 Mpixel/s | 2246.7 Mpixel/s | bench `+test=workload` in make-4's sign-off |
+| bench | every run passes | 18 of 18 items | 17 of 17 items | make-4 |
+| mutants, coverage, equivalence, gate-level simulation | pass | pass (the same 2 control mutants survive) | pass (2 control mutants survive, see below) | make-4 |
+| rtl check (registers against the RTL) | pass | passes; 2 of 56,182 compare points rest on 20,000 random cycles | passes; 2 of 56,182 compare points rest on 20,000 random cycles | make-4 |
+| cells | about 50,000 | 111,327 synthesized, 110,345 placed, 116,474 routed | 109,131 placed, 114,873 routed, see below | make-4 |
+| placed setup at SS, ideal clocks | core_clk WNS no worse than -44 ps | core_clk -1.6 ps, others met | core_clk +1.6 ps, others met | make-4 |
+| setup and hold in both modes at SS, TT and FF, extracted | met | setup +8.2 ps at SS (func); hold +16.8 ps at SS, +11.3 ps at TT, +4.5 ps at FF, both modes | setup +10.9 ps at SS (func); hold +22.3 ps at SS, +13.4 ps at TT, +4.1 ps at FF, both modes | make-4 |
+| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +8.2 ps, hold +4.5 ps: both met, CHECK_MARGINS | setup +10.9 ps, hold +4.1 ps: both met, 0 of 8 figures short | `make check-margins` in make-4 |
+| slew, capacitance and fanout at SS, TT and FF | within the limits | passes | passes | make-4 |
+| clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; clock slew 47.8 ps, core_clk port skew 29.0 ps at SS, 32.4 at TT, 35.7 at FF | passes; sign-off's clock slew figure 53.5 ps, port skew 36.0 ps | make-4 |
+| DRC, LVS, routing, parasitics | pass | pass (DRC on 118 of 588 windows, as the command draws them) | pass (DRC on 118 of 588 windows, as the command draws them) | make-4 |
+| release bars | `signoff run --release` passes on the same database | RELEASE_ROW | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items | release-1 |
+| insertion delay per tree | 350 ps or less | core_clk 322.3 ps, fm_clk 269.4 ps, link_clk 242.2 ps, apb_clk 103.5 ps at SS | core_clk 321.4 ps, fm_clk 261.5 ps, link_clk 218.0 ps, apb_clk 102.8 ps at SS | make-4, `scripts/check_insertion.tcl` |
+| common core_clk arrival | 290 ps at SS | 255.3 ps | 250.3 ps | make-4 |
+| core_clk skew outside the offset groups | 80 ps or less | 67.4 ps at SS, 72.9 ps at FF | 78.0 ps at SS, 68.3 ps at FF | make-4, `scripts/check_skew.tcl` |
+| offset groups against plan | every pin within 15 ps of its plan, plans at most 120 ps | every pin within 13.9 ps of its plan: rb_sram -6.9 to +7.2 ps, lb_sram -13.3 to +2.3 ps, recon_loop -12.1 to +13.9 ps (600 pins); [doc/skew_plan.rst](doc/skew_plan.rst) | group means only: rb_sram -61.1 ps (plan -60), lb_sram -27.0 ps (plan -30), recon_loop +12.3 ps (plan +20). Not judged per pin on a routed database; on placement estimates its tree stage spreads recon_loop from -19.1 to +20.3 ps and lb_sram from -15.9 to +7.6 ps around plan, a miss | make-4 (means), tree-1.1 (pins) |
+| hold-fix cells | under 10% of cell area | 2.22% (3,669 cells, 369.6 of 16,626.6 um2) | 2.04% (3,313 cells, 335.3 of 16,443.7 um2) | make-4, `scripts/check_hold_area.tcl` |
+| SLVT share | at most 25% of cells | 19.94% (23,225 cells) | 19.39% (22,279 cells) | make-4, `scripts/check_slvt.tcl` |
+| utilization at the outline | 53% at the floorplan | 53.20% after the scan swap, 55.30% routed; outline unchanged | 52.94% after the scan swap, 54.97% routed; outline frozen at 274.914 x 206.820 um | make-4 |
+| scan chains | one clock each, shift through every chain | SCAN_ROW | 8 chains, 18,036 flops, every chain passes | `make scan-shift` in make-4 |
+| no unknown control output after reset | none | XCHECK_ROW | none (2,118 core_clk cycles) | `make xcheck` in make-4 |
+| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | VIEW_ROW | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | `make -j2 view-check` in make-4 |
+| static IR drop per rail | 3% or less | VDD 2.38% (16.7 mV), VSS 2.21% (15.5 mV), sign-off's figures; our region script not run | VDD 2.21% (15.5 mV), VSS 2.17% (15.2 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.71% and 2.02% | make-4, `scripts/ir_region.py` |
+| power on the workload | none set | 105.72 mW | 104.86 mW | make-4 |
 
-The placed design has 109,131 cells against the planned 50,000. It holds 18,048 flops, and each flop is a cell: the three
+The placed design of make-7 has 110,345 cells against the planned 50,000 (make-4: 109,131). It holds 18,048 flops, and each flop is a cell: the three
 entropy decoders of an engine hold 1,776 (landing register, two-word funnel and aligned window), the two block-buffer entries
 1,502, the transform store 1,008, and the link FIFO 1,600. `BLOCK_BUFFERS` is 2, because 1 gave 1938 Mpixel/s, under the goal
 (runs/block_buffers.rst). Nothing was padded or cut to change the count.
