@@ -4,9 +4,10 @@ Fonyod-DSC design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time later by
 reading the plan against the requirements. Each finding below was worked as a concrete case, and the plan or the specification was
 changed. The last column names the bench run (``+test=NAME`` of the top-level testbench) or the layout run that covers it.
-Every bench run named here passes on the current RTL (17 of 17 bench items in the sign-off run of make-4). Every layout run
-named here has run on release 1.1's layout (make-4, commit c4bd542, and its sign-off run): the floorplan check, placed
-timing, the clock-tree, skew and offset scripts, the IR drop, the scan shift and the timing margins. A rebuild of release
+Every bench run named here passes on the current RTL (18 of 18 bench items in the sign-off run of make-7). Every layout run
+named here has run on release 1.1.1's layout (make-7 and its sign-off run): placed timing, the clock-tree, skew and offset
+scripts, the IR drop, the scan shift and the timing margins. The floorplan check ran on CI's own placement of the same
+files (ci-11). A rebuild of release
 1.0 on a second machine had missed hold at FF (run rebuild-1), which the third section takes up.
 
 First review

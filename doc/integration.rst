@@ -7,9 +7,10 @@ with ten fakeram_256x128 SRAMs, four asynchronous clocks (``core_clk``, ``link_c
 panel compensation engine's 256-bit table bus passes through it from the west edge to the east edge. Ports, registers and
 function are specified in the interface document (Fonyod-DSC interface) and the specification (Fonyod-DSC specification).
 
-The block is signed off as release 1.1 (commit c4bd542). The release database is run make-4, which ``make signoff`` rebuilt
-from a clean checkout, and the whole sign-off run in that make passed, as did ``signoff run --release`` on the same
-database. Figures come from make-4 and, where named, from earlier runs, as the run table (Runs) lists them.
+The block is signed off as release 1.1.1. The release database is run make-7, which ``make`` built from an empty build
+folder. The sign-off run in its ``make signoff`` failed only on two stale pending rows, under which nothing failed any
+more, and the rows were then removed. ``signoff run --release`` on the same database printed ``SIGNOFF PASS fonyod_dsc: 29 passed``. Figures come
+from make-7 and, where named, from earlier runs, as the run table (Runs) lists them.
 
 Outline and pins
 ----------------
@@ -28,15 +29,15 @@ table-bus pin. Other pins take their place inside their region from placement, s
 stands over the rate-buffer pair or over a reorder SRAM.
 
 ============ ================================================== ====== ===== ================ ===================
-group        ports                                              edge   layer region (um)      placed, make-4 (um)
+group        ports                                              edge   layer region (um)      placed, make-7 (um)
 ============ ================================================== ====== ===== ================ ===================
 test         ``scan_in``, ``scan_out``, ``scan_en``,            north  M5    x 11.1 to 57.5   x 53.9 to 57.4
              ``test_mode``, ``core_rst_n``
 core clock   ``core_clk``                                       north  M5    x 115.457 fixed  x 115.5
-stream       ``rx_*``, ``link_clk``, ``link_rst_n``             north  M5    x 57.5 to 217.5  x 60.3 to 203.7
+stream       ``rx_*``, ``link_clk``, ``link_rst_n``             north  M5    x 57.5 to 217.5  x 60.8 to 204.8
 APB          ``apb_*``, ``apb_clk``, ``apb_rst_n``              north  M5    x 217.5 to 263.8 x 217.5 to 263.8
-lane 0       ``pix0_*``                                         south  M5    x 1.1 to 137.5   x 15.5 to 103.1
-lane 1       ``pix1_*``                                         south  M5    x 137.5 to 273.8 x 137.6 to 259.5
+lane 0       ``pix0_*``                                         south  M5    x 1.1 to 137.5   x 17.4 to 99.0
+lane 1       ``pix1_*``                                         south  M5    x 137.5 to 273.8 x 137.6 to 259.9
 table in     ``fm_in_data``, ``fm_in_valid``, ``fm_clk``,       west   M6    full edge, fixed y 1.5 to 205.3
              ``fm_rst_n``
 table out    ``fm_out_data``, ``fm_out_valid``                  east   M6    full edge, fixed y 1.5 to 205.3
@@ -60,7 +61,7 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``. The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to
 M8 (east-west) and M9 (north-south). The supply pins are the M9 straps, which run the full height of the die: 29 for ``VDD``
-and 27 for ``VSS`` (make-4). Straps are 1.6 um wide with a pair every 10.8 um, and 2.0 um wide with a pair every 6.0 um over
+and 27 for ``VSS`` (make-7). Straps are 1.6 um wide with a pair every 10.8 um, and 2.0 um wide with a pair every 6.0 um over
 the line-buffer walls and the rate-buffer pair. M8 is widened the same way over the north band (y above 121.8 um) that
 holds the rate-buffer pair and its decoders, the densest part of the block.
 
@@ -75,14 +76,14 @@ The drop is judged at the typical corner (0.7 V) with the bumps as ideal sources
 on the routed netlist, with 3 mW added for every SRAM.
 
 =============================================== ================= =================
-figure (make-4's sign-off run)                  ``VDD``           ``VSS``
+figure (make-7's sign-off run)                  ``VDD``           ``VSS``
 =============================================== ================= =================
-worst static drop                               15.5 mV (2.21%)   15.2 mV (2.17%)
+worst static drop                               16.7 mV (2.38%)   15.5 mV (2.21%)
 average static drop                             6.6 mV            5.3 mV
-share of the block's 3% limit                   74%               72%
+share of the block's 3% limit                   79%               74%
 =============================================== ================= =================
 
-The workload draws 104.9 mW (make-4), about 150 mA, or 6.0 mA for each ``VDD`` bump on average. The drop in the bumps,
+The workload draws 105.7 mW (make-7), about 151 mA, or 6.0 mA for each ``VDD`` bump on average. The drop in the bumps,
 the package and any chip grid between the bumps and the block's M9 is not in these figures and adds to them, so the chip's
 own share must fit in what its budget leaves after the block's.
 
@@ -96,20 +97,20 @@ on it (specification, "Link FIFO reset rule"). Each clock pin drives a BUFx24 ro
 The parent must balance each clock against the block's insertion delay. The port budgets in the next section are given
 against the clock at a port register at the tree's mean arrival, so the parent's own interface registers must be clocked at
 that arrival to have the whole budget. Arrivals are from the clock pin to register clock pins, on extracted wires with 5%
-OCV (``scripts/backend_figures.tcl`` on make-4). The mean is taken midway between early and late arrival, and for
+OCV (``scripts/backend_figures.tcl`` on make-7). The mean is taken midway between early and late arrival, and for
 ``core_clk`` over the registers outside the offset groups. The range runs from the earliest early to the latest late arrival.
 The typical corner was not measured.
 
 ============ ========== ============= ================= ============= =================
 clock        period     mean at SS    range at SS       mean at FF    range at FF
 ============ ========== ============= ================= ============= =================
-``core_clk`` 889 ps     250.3 ps      196.1 to 321.4 ps 185.3 ps      142.3 to 245.6 ps
-``link_clk`` 3.2 ns     165.2 ps      129.0 to 218.0 ps 125.0 ps      90.6 to 175.3 ps
-``fm_clk``   1333 ps    233.2 ps      204.6 to 261.5 ps 156.3 ps      137.3 to 183.6 ps
-``apb_clk``  10 ns      91.1 ps       80.5 to 102.8 ps  62.5 ps       54.6 to 71.8 ps
+``core_clk`` 889 ps     255.3 ps      208.5 to 322.3 ps 189.9 ps      150.3 to 248.4 ps
+``link_clk`` 3.2 ns     177.6 ps      131.8 to 242.2 ps 138.0 ps      94.2 to 200.6 ps
+``fm_clk``   1333 ps    231.5 ps      203.9 to 269.4 ps 155.5 ps      136.9 to 186.9 ps
+``apb_clk``  10 ns      91.7 ps       81.1 to 103.5 ps  63.2 ps       55.2 to 72.5 ps
 ============ ========== ============= ================= ============= =================
 
-``core_clk`` has 78.0 ps of skew at SS and 68.3 ps at FF outside its offset groups (make-4), within the block's own
+``core_clk`` has 67.4 ps of skew at SS and 72.9 ps at FF outside its offset groups (make-7), within the block's own
 target of 80 ps. The offset groups clock the rate- and line-buffer SRAMs early and the reconstruction loop late, as the
 skew plan (Fonyod-DSC skew plan) lists. They hold no port register and need nothing from the parent. In ``shift`` all four
 clocks run at 10 ns.
@@ -168,11 +169,11 @@ Scan
 The block has eight scan chains, each on one clock, which shift at 100 MHz on all four trees with ``scan_en`` and
 ``test_mode`` at 1. ``scan_en`` is also the test enable of every clock gate, so gated clocks run while shifting. Every
 ``scan_out`` is its chain's last stage gated by ``test_mode``, so it is 0 in ``func``. The 18,036 scan flops are every flop
-of the design except the 12 reset-synchronizer flops, which have an asynchronous reset and are on no chain (make-4). Resets do not
+of the design except the 12 reset-synchronizer flops, which have an asynchronous reset and are on no chain (make-7). Resets do not
 disturb shifting, because every scan flop resets through its data input, which ``scan_en`` bypasses.
 
 ======= ============ ================== ===================
-chain   clock        length, make-4    ports
+chain   clock        length, make-7     ports
 ======= ============ ================== ===================
 0 to 3  ``core_clk`` 3,189 each         ``scan_in[3:0]``, ``scan_out[3:0]``
 4       ``core_clk`` 3,188              ``scan_in[4]``, ``scan_out[4]``
@@ -193,7 +194,7 @@ Table bus
 is a column of 257 flops just inside the west wall, stage 2 lies east of the middle, and the wires between them run east
 on M6. ``fm_clk`` clocks nothing else in the block. The Liberty models show the bus as an input check and an output arc on
 ``fm_clk``, not as a latency, so the parent's models must take the two cycles from this note. The latency is checked by
-the testbench's table-bus run, which passes in make-4's sign-off run (bench and gate-level checks).
+the testbench's table-bus run, which passes in make-7's sign-off run (bench and gate-level checks).
 
 Views
 -----
@@ -226,10 +227,10 @@ Every arc starts at a pin of the block. The delay that the SDC's driver (BUFx4_A
 capacitance is left to the parent, which times its own driver, and the rest of what the flat block reads from the pin to
 its first load stays in the arc. This rest is the resistance of the port wire, which a lumped capacitance cannot show,
 and it was large on release 1.0's long scan input wires: there ``scan_in[0]`` at FF took 23.8 ps from the pin to its
-first load, of which the driver into the lumped 16.5 fF took 11.9 ps (make-2). In release 1.1 every chain starts within
-50 um of its pin on the placed database, except the APB chain (163 um, make-4), and on make-4's final database
-``scan_in[0]`` at FF takes 1.4 ps from the pin to its first load, a delay cell beside the pin, all of it the driver into
-the net's 1.5 fF (shift mode, read with sign-off's FF parasitics in a session of our own). The early library gives each input the
+first load, of which the driver into the lumped 16.5 fF took 11.9 ps (make-2). In release 1.1.1 every chain starts within
+50 um of its pin on the final database, except the APB chain (178 um, make-7), and on make-7's final database
+``scan_in[0]`` at FF takes 1.7 ps from the pin to its first load, a delay cell beside the pin, all of it the driver into
+the net's 1.7 fF (shift mode, read with sign-off's FF parasitics in a session of our own). The early library gives each input the
 capacitance of its net with the cells' low pin capacitance and the late library the high one, as the flat block loads its
 drivers. A clock-to-output
 table gives the flat figure when the parent loads the pin with the SDC's 10 fF, and it follows the output cell's own
@@ -248,24 +249,24 @@ with the slew of the SDC's driver, so a parent driver with a much slower edge at
 
 ``make -j2 view-check`` times the abstract and both libraries in a wrapper with the whole SDC, including the derating of
 1.0 on the block's cell, and compares every figure with the flat block. No model figure may show more slack than the
-flat block, nor a later shortest or an earlier longest clock latency, and none may read more than 1 ps worse. On make-4
+flat block, nor a later shortest or an earlier longest clock latency, and none may read more than 1 ps worse. On make-7
 the check passes with the following pessimism, model against flat, over the ten port groups (setup and hold) and the
 four clock latencies of each mode and corner.
 
 ====== ======= ================= ================
 mode   corner  least pessimism   most pessimism
 ====== ======= ================= ================
-func   SS      0.05 ps           0.05 ps
+func   SS      0.04 ps           0.05 ps
 func   TT      0.05 ps           0.05 ps
-func   FF      0.04 ps           0.05 ps
+func   FF      0.05 ps           0.05 ps
 shift  SS      0.05 ps           0.05 ps
-shift  TT      0.05 ps           0.05 ps
-shift  FF      0.04 ps           0.05 ps
+shift  TT      0.04 ps           0.05 ps
+shift  FF      0.05 ps           0.05 ps
 ====== ======= ================= ================
 
-Flat and with the whole SDC, ``scan_in`` hold at FF is +7.94 ps in both modes (view check's own flat session on make-4;
+Flat and with the whole SDC, ``scan_in`` hold at FF is +22.09 ps in both modes (view check's own flat session on make-7;
 release 1.0 read +0.7 ps), which leaves the parent's scan drivers that much beyond the SDC's minimum input delay of 0 ps.
-The models read it 0.05 ps lower, at +7.89 ps.
+The models read it 0.05 ps lower, at +22.04 ps.
 
 Estimates and open items
 ------------------------
@@ -273,17 +274,18 @@ Estimates and open items
 The fakeram_256x128 model has one typical Liberty view for every corner, and the SDC derates its delays by 10% each way.
 These figures therefore rest on a typical SRAM model and are estimates:
 
-- slack at SS and FF on every path that starts or ends at an SRAM (make-4), and the offset groups set from it
-- the workload power and the IR drop (make-4)
+- slack at SS and FF on every path that starts or ends at an SRAM (make-7), and the offset groups set from it
+- the workload power and the IR drop (make-7)
 
 Port timing, the insertion delays and the table bus do not pass through an SRAM.
 
-In ``shift`` the models carry no check on ``scan_in[1]`` to ``scan_in[4]``. With ``test_mode`` at 1 on the clock gates'
-test enable, OpenSTA passes no clock edge through the gate, so the registers behind a gate are untimed in the sessions that
-write the models, and those chains start on such registers. The ``func`` models carry the same scan-input checks, with the
-same clock arrivals, and sign-off times both modes with its own model of the gate.
+In ``shift``, OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the registers behind a
+gate are untimed in the sessions that write the models, and a chain that starts on such a register has no scan-input check
+in the ``shift`` models. Where a chain starts depends on each build's scan order. On make-7 the
+``shift`` models carry the checks of all eight ``scan_in`` pins, equal to those of the ``func`` models.
+Sign-off times both modes with its own model of the gate.
 
-On make-4, slack is met in both modes at every corner (worst setup +10.9 ps at SS, worst hold +22.3 ps at SS, +13.4 ps at
-TT and +4.1 ps at FF), with the margins of 5 ps of setup at SS and 3 ps of hold at FF kept, and the clock, area and Vt
+On make-7, slack is met in both modes at every corner (worst setup +8.2 ps at SS, worst hold +16.8 ps at SS, +11.3 ps at
+TT and +4.5 ps at FF), with the margins of 5 ps of setup at SS and 3 ps of hold at FF kept, and the clock, area and Vt
 targets of the block's own scripts hold. The database must be
-taken from the release commit's build (``make signoff``), whose GDS holds the router's patches.
+taken from the release build (run make-7, written by ``make``), whose GDS holds the router's patches.

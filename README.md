@@ -41,9 +41,9 @@ in a checkout whose files were those of commit 1ebcc1f when each stage read them
 records, the pending list and the recorded sign-off figures). Its `make signoff` ran the sign-off command beside the views
 and our own checks. The sign-off run failed only on `slack`, and there only on the two pending rows of make-6, under which
 nothing failed any more (27 passed). The rows were then removed, and `signoff run --release` on the same database, with
-the pending list empty, printed RELEASE_VERDICT. Sign-off's worst slack is +8.2 ps of setup at SS (func) and +4.5 ps of
+the pending list empty, printed `SIGNOFF PASS fonyod_dsc: 29 passed` (run release-2). Sign-off's worst slack is +8.2 ps of setup at SS (func) and +4.5 ps of
 hold at FF (func and shift), against margins of 5.0 and 3.0 ps. Every offset-group pin lies within 13.9 ps of its plan,
-and our own checks passed (OWN_CHECKS; check lines in [runs/make7_summary.txt](runs/make7_summary.txt)).
+and our own checks passed: insertion, skew, offsets, hold cells, SLVT share, utilization, scan shift, the four-state check, the view check and the margins (check lines in [runs/make7_summary.txt](runs/make7_summary.txt)).
 
 Release 1.1 is commit c4bd542, signed off on run make-4 (`make signoff` from a clean checkout on the same kind of machine:
 `SIGNOFF PASS fonyod_dsc: 28 passed`, and `signoff run --release`: 29 passed, run release-1; check lines in
@@ -86,11 +86,11 @@ names.
 | cells | about 50,000 | 111,327 synthesized, 110,345 placed, 116,474 routed | 109,131 placed, 114,873 routed, see below | make-4 |
 | placed setup at SS, ideal clocks | core_clk WNS no worse than -44 ps | core_clk -1.6 ps, others met | core_clk +1.6 ps, others met | make-4 |
 | setup and hold in both modes at SS, TT and FF, extracted | met | setup +8.2 ps at SS (func); hold +16.8 ps at SS, +11.3 ps at TT, +4.5 ps at FF, both modes | setup +10.9 ps at SS (func); hold +22.3 ps at SS, +13.4 ps at TT, +4.1 ps at FF, both modes | make-4 |
-| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +8.2 ps, hold +4.5 ps: both met, CHECK_MARGINS | setup +10.9 ps, hold +4.1 ps: both met, 0 of 8 figures short | `make check-margins` in make-4 |
+| timing margins in sign-off | setup at least 5 ps at SS, hold at least 3 ps at FF, both modes | setup +8.2 ps, hold +4.5 ps: both met, 0 of 8 figures short (`make check-margins` in make-7) | setup +10.9 ps, hold +4.1 ps: both met, 0 of 8 figures short | `make check-margins` in make-4 |
 | slew, capacitance and fanout at SS, TT and FF | within the limits | passes | passes | make-4 |
 | clock-pin slew, skew at port registers and clock checks | within the limits (60 ps at TT) | passes; clock slew 47.8 ps, core_clk port skew 29.0 ps at SS, 32.4 at TT, 35.7 at FF | passes; sign-off's clock slew figure 53.5 ps, port skew 36.0 ps | make-4 |
 | DRC, LVS, routing, parasitics | pass | pass (DRC on 118 of 588 windows, as the command draws them) | pass (DRC on 118 of 588 windows, as the command draws them) | make-4 |
-| release bars | `signoff run --release` passes on the same database | RELEASE_ROW | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items | release-1 |
+| release bars | `signoff run --release` passes on the same database | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items (release-2) | SIGNOFF PASS, 29 passed, the rtl check with 7 of 7 items | release-1 |
 | insertion delay per tree | 350 ps or less | core_clk 322.3 ps, fm_clk 269.4 ps, link_clk 242.2 ps, apb_clk 103.5 ps at SS | core_clk 321.4 ps, fm_clk 261.5 ps, link_clk 218.0 ps, apb_clk 102.8 ps at SS | make-4, `scripts/check_insertion.tcl` |
 | common core_clk arrival | 290 ps at SS | 255.3 ps | 250.3 ps | make-4 |
 | core_clk skew outside the offset groups | 80 ps or less | 67.4 ps at SS, 72.9 ps at FF | 78.0 ps at SS, 68.3 ps at FF | make-4, `scripts/check_skew.tcl` |
@@ -98,10 +98,10 @@ names.
 | hold-fix cells | under 10% of cell area | 2.22% (3,669 cells, 369.6 of 16,626.6 um2) | 2.04% (3,313 cells, 335.3 of 16,443.7 um2) | make-4, `scripts/check_hold_area.tcl` |
 | SLVT share | at most 25% of cells | 19.94% (23,225 cells) | 19.39% (22,279 cells) | make-4, `scripts/check_slvt.tcl` |
 | utilization at the outline | 53% at the floorplan | 53.20% after the scan swap, 55.30% routed; outline unchanged | 52.94% after the scan swap, 54.97% routed; outline frozen at 274.914 x 206.820 um | make-4 |
-| scan chains | one clock each, shift through every chain | SCAN_ROW | 8 chains, 18,036 flops, every chain passes | `make scan-shift` in make-4 |
-| no unknown control output after reset | none | XCHECK_ROW | none (2,118 core_clk cycles) | `make xcheck` in make-4 |
-| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | VIEW_ROW | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | `make -j2 view-check` in make-4 |
-| static IR drop per rail | 3% or less | VDD 2.38% (16.7 mV), VSS 2.21% (15.5 mV), sign-off's figures; our region script not run | VDD 2.21% (15.5 mV), VSS 2.17% (15.2 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.71% and 2.02% | make-4, `scripts/ir_region.py` |
+| scan chains | one clock each, shift through every chain | 8 chains, 18,036 flops, every chain passes | 8 chains, 18,036 flops, every chain passes | `make scan-shift` in make-4 |
+| no unknown control output after reset | none | none (2,118 core_clk cycles) | none (2,118 core_clk cycles) | `make xcheck` in make-4 |
+| hand-off views against the flat block with the whole SDC | none optimistic, at most 1 ps pessimistic | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | passes: none optimistic, 0.04 to 0.05 ps pessimistic (168 figures) | `make -j2 view-check` in make-4 |
+| static IR drop per rail | 3% or less | VDD 2.38% (16.7 mV), VSS 2.21% (15.5 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.55% and 2.02% | VDD 2.21% (15.5 mV), VSS 2.17% (15.2 mV), fed at the 50 um bump pitch; within 20 um of the rate-buffer pair 1.71% and 2.02% | make-4, `scripts/ir_region.py` |
 | power on the workload | none set | 105.72 mW | 104.86 mW | make-4 |
 
 The placed design of make-7 has 110,345 cells against the planned 50,000 (make-4: 109,131). It holds 18,048 flops, and each flop is a cell: the three
@@ -124,11 +124,15 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
   ECO's threshold-voltage swaps are in: +16.5 ps at SS in sign-off (signoff-8, `valid_bits` to `aligned`). The refill select
   stays decoded inside the loop cycle and no RTL change was made.
 - Release 1.0 passes hold at FF by 0.7 ps in sign-off (signoff-8) and misses it by 0.26 ps on a rebuild (rebuild-1), on the
-  port path from `scan_in[0]` to chain 0's first register. Release 1.1 keeps 4.1 ps (make-4) and 4.75 ps (make-3) there
-  and everywhere at FF, 1.1 ps over its 3 ps margin at the least.
-- The core_clk skew outside the offset groups passes its 80 ps bar by 2.0 ps in make-4 (78.0 ps) and by 0.7 ps in make-3
-  (79.3 ps). The two builds share their tree up to the global route, so the 1.3 ps between them comes from routing and the stages after it; a
-  build that parts further could miss this bar of our own, though sign-off's own clock checks pass with room.
+  port path from `scan_in[0]` to chain 0's first register. Release 1.1 keeps 4.1 ps (make-4) and 4.75 ps (make-3) at FF,
+  but its rebuild make-6 missed hold by 0.94 ps on two register inputs that flavour swaps could not mend. Release 1.1.1
+  adds the hold stage for such inputs; make-7 needed none and keeps 4.5 ps at FF.
+- The core_clk skew outside the offset groups passes its 80 ps bar by 7.1 ps in make-7 (72.9 ps at FF). Release 1.1 passed
+  it by 2.0 ps in make-4 and 0.7 ps in make-3, and its rebuild make-6 missed it (83.5 ps).
+- Every offset-group pin of make-7 lies within 15 ps of its plan, with 1.1 ps of room on `recon_loop` and 1.7 ps on
+  `lb_sram`. The routed `recon_loop` chains came out up to 20 ps earlier than their placement estimates, and one flavour
+  swap per chain in the swap stage brought them back, so a rebuild that parts further could miss this bar. The `lb_sram`
+  branches are held only to 10 ps by the ECO stage's whole-stage trim, and engine 1's `u_sram_b` ended 13.3 ps early.
 - `signoff run --release` on release 1.0's layout failed the rtl check, which the plain run passes: 1,884 registers'
   next states differ through 12 registers of `u_engine1.u_inverse_transform` that synthesis merged with the
   reconstruction unit's equal stage registers (run release-try). Release 1.1 lists them under `[[retimed]]`, so what they
@@ -142,13 +146,15 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
   because OpenSTA passes no clock edge through a gate whose test enable is held at 1. The `func` sessions time the same
   scan links, and sign-off times both modes with its own model of the gate.
 - The Liberty models are written from the flat block timed with the whole SDC, as an early and a late library per mode
-  and corner, and the view check on make-4 finds no figure optimistic and none more than 0.05 ps pessimistic (0.06 ps on make-2). They hold
+  and corner, and the view check on make-7 finds no figure optimistic and none more than 0.05 ps pessimistic, as on make-4. They hold
   for the SDC's own conditions only: an input check is one value measured with the slew of its BUFx4 port driver, and a
   clock-to-output table equals the flat figure at its 10 fF load. The parent must read the late library for max and the
   early one for min delays and keep its own derating off the block, as the integration notes describe. One version of
   the script stopped once on an apb_clk arc it did not understand and did not do so in ten later sessions; the cause was
   not found (views-2).
-- On the AMD EPYC machine of make-4 the whole `make signoff` took about 3 h 03 min (2 h 13 min to the final database, 42.4
+- On the AMD EPYC machine of make-7, `make` took about 2 h 50 min to the final database (58 minutes in the route stage's
+  detailed route and 55 in the ECO stage, beside CI and probes), and its sign-off run 43 minutes. On the machine of make-4 the
+  whole `make signoff` took about 3 h 03 min (2 h 13 min to the final database, 42.4
   minutes of it in the route stage's detailed route, 44 in the ECO, 42 in the sign-off run). It misses the six hours it
   aims at on the 2.0 GHz machine of make-1 and make-2: there it took 6 h 51 min, of which
   156 minutes in the route stage, 106 in the ECO and 67.5 in the sign-off run. The ECO routes only the nets whose pins
@@ -158,8 +164,8 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
   stage's crowded M2 was eased for release 1.1 by grl-1's layer adjustments (0.65, 0.50 and 0.15), which took the detailed
   route from 143 to 129 minutes on make-1's tree. The swap stage of release 1.1 adds two rounds of one-corner sessions
   (21 minutes in swap-6, on a loaded machine).
-- CI took 28.9 minutes (ci-3, loaded Xeon machine), against the 20 it aims at, and 14.5 minutes on release 1.1 on the
-  AMD EPYC machine (ci-4). Early sign-off reads the stitched database while detailed
+- CI took 28.9 minutes (ci-3, loaded Xeon machine), against the 20 it aims at, 14.5 minutes on release 1.1 on the
+  AMD EPYC machine (ci-4), and 17.6 minutes on release 1.1.1 beside make-7's route (ci-11). Early sign-off reads the stitched database while detailed
   placement runs beside it, and the floorplan check and its bad inputs follow side by side, so the wait is the flow through
   scan stitching and about five minutes more. In ci-3 synthesis took 4.4 minutes, the power grid 3.4, global placement 10.6
   and scan stitching 4.8, at four threads. On the stitched database, early sign-off judges the taps of the cells that lie on
@@ -172,6 +178,12 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
   specification derives. The line buffer's inputs pay the 30 ps of `lb_sram`.
 - The hold repair of cts-2 put an HB4 delay cell on the `pix0_ready` fan-out, and that port path then missed setup by 15.3 ps
   after the tree. The repair at global route recovered it, but hold repair on port paths needs a look in the routed report.
+- The bench's `disable_stalled` run reaches the splitter's held word through two existing cases (a rate buffer full, and
+  both start queues full). The bench cannot see which of them holds the word, which a probe of the splitter confirmed
+  once, so a change of queue or buffer sizes could make a case stall for another reason; the test then still checks that
+  the stream stopped before `ENABLE` was cleared, not why.
+- Release 1.1.1 synthesizes to 1,338 more cells than release 1.1 (111,327 against 109,989) for one more term in the
+  splitter's ready. The cause was not looked into.
 - The testbench does not build in Icarus as a whole (syntax Icarus 13 does not take); only Verilator runs it. The four-state
   check has its own small bench.
 
