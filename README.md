@@ -201,6 +201,7 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, skew plan and integration notes |
 | `runs/` | run table, run records, report excerpts and layout pictures |
+| `eco/` | release 1.2's deferred ECO: netlist patch tool, patches and stage scripts, outside the build and CI (they run at commit fa5df96) |
 
 ## Use
 
