@@ -165,7 +165,7 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
   route from 143 to 129 minutes on make-1's tree. The swap stage of release 1.1 adds two rounds of one-corner sessions
   (21 minutes in swap-6, on a loaded machine).
 - CI took 28.9 minutes (ci-3, loaded Xeon machine), against the 20 it aims at, 14.5 minutes on release 1.1 on the
-  AMD EPYC machine (ci-4), and 17.6 minutes on release 1.1.1 beside make-7's route (ci-11). Early sign-off reads the stitched database while detailed
+  AMD EPYC machine (ci-4), 17.6 minutes on release 1.1.1 beside make-7's route (ci-11), and 15.5 minutes alone on its final commits (ci-12). Early sign-off reads the stitched database while detailed
   placement runs beside it, and the floorplan check and its bad inputs follow side by side, so the wait is the flow through
   scan stitching and about five minutes more. In ci-3 synthesis took 4.4 minutes, the power grid 3.4, global placement 10.6
   and scan stitching 4.8, at four threads. On the stitched database, early sign-off judges the taps of the cells that lie on
