@@ -750,10 +750,20 @@ port path 4.8 ps higher than sign-off. Setup at SS read the same in both on both
   Every endpoint that those sessions find under a margin is given its shortfall, and 0.5 ps more, as a goal in the
   two-corner session, which swaps again. The same four sessions then report what is left.
 - A swap can only slow a cell that is not yet RVT, and on make-6 two register inputs stayed 0.94 ps short of hold at FF
-  after the margin round. The hold stage therefore puts a delay cell at each register input that the swap stage's final
-  sessions leave under the hold margin, at its own pin, sized from HB1 up while hold is under the margin with 3 ps to
-  spare and setup at SS keeps 10 ps over its margin. Only the delay cells move, and only their nets are routed again. With
-  no such input the stage changes nothing. The four sessions then judge the final database on its own extraction.
+  after the margin round. The hold and slew stage therefore puts a delay cell at each register input that the swap stage's
+  final sessions leave under the hold margin, at its own pin, sized from HB1 up while hold is under the margin with 3 ps
+  to spare and setup at SS keeps 10 ps over its margin.
+- The ECO stage repairs slew on estimates before its route. In builds of commit 8f31450 the routed wires then carried
+  one net of 70 loads to 325.6 ps at FF in sign-off, over Liberty's 320 ps, and the flow's two-corner session read the
+  same pin on make-8 at 315.1 ps. The same stage therefore
+  reads the slew of every pin on the swap stage's extraction, at the worse of SS and FF, and mends each net with a pin
+  within 5% of its limit: its driver takes the smallest larger size of the same flavour that brings the net and the
+  driver's inputs under that goal without taking the driver's output under the hold goal or the setup floor above (or
+  below what it had), and where no size does, the loads farther from the driver than the median take a BUFx4f. Only the
+  new and resized cells move, and only their nets are routed again. The stage then extracts its own wires and looks
+  again, and mends once more if it must; what a second round leaves is written to ``reports/hold_fix.txt`` for sign-off
+  to judge. With no such input and no such net the stage changes nothing. The four sessions then judge the final
+  database on its own extraction.
 - Our own check in ``make signoff`` holds sign-off's worst setup at SS and worst hold at FF in both modes to the margins.
 
 Note that in the ``shift`` sessions OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the

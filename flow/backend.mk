@@ -59,9 +59,10 @@ $(FLOW_OUT)/5_4_swap.odb: $(FLOW_OUT)/5_3_eco.odb $(BACKEND_DIR)/eco_swap.tcl $(
 	$(call margin_checks,final,$@.part)
 	mv $@.part $@
 
-# What the swap stage's flavour swaps leave under the hold margin gets delay cells on the routed database, and only
-# their nets are routed again.
-$(FLOW_OUT)/5_5_hold.odb: $(FLOW_OUT)/5_4_swap.odb $(BACKEND_DIR)/hold_fix.tcl $(BACKEND_DIR)/eco_procs.tcl \
+# What the swap stage's flavour swaps leave under the hold margin gets delay cells on the routed database, nets whose
+# slew on the extracted wires comes within 5% of the limit get larger drivers or a split, and only the nets of the new
+# and resized cells are routed again.
+$(FLOW_OUT)/5_5_hold.odb: $(FLOW_OUT)/5_4_swap.odb $(BACKEND_DIR)/hold_fix.tcl $(BACKEND_DIR)/slew_fix.tcl $(BACKEND_DIR)/eco_procs.tcl \
   $(BACKEND_DIR)/margins.tcl $(CLOCK_TCL) $(REPORT_TCL)
 	$(call stage,hold_fix,HOLD_OUTPUT=$@.part)
 	mv $@.part $@
