@@ -169,7 +169,8 @@ Release review
 --------------
 
 Row T1 came from a second build of release 1.0 and changed the scan stitching and the timing closure of the flow. Rows T2 to
-T4 came from make-6 and from failing cases against release 1.1, and are mended in release 1.1.1.
+T4 came from make-6 and from failing cases against release 1.1, and are mended in release 1.1.1. Row T5 came from builds of
+commit 8f31450 from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +216,16 @@ T4 came from make-6 and from failing cases against release 1.1, and are mended i
        own, and the swap stage trims the routed chains by flavour.
      - ``scripts/check_offsets.tcl`` with its bad inputs ``arrivals_spread_group.csv`` and ``arrivals_one_pin_off.csv`` in CI;
        make-7 (runs record)
+   * - T5
+     - high
+     - ``make signoff`` on builds of commit 8f31450 failed the slew check at FF in both modes: 11 load pins of one net of 70
+       loads up to 325.6 ps, over Liberty's 320 ps. The ECO stage repairs slew on estimates with a 10% margin before its
+       route, and nothing after the route looked at slew; make-7 had passed the same check.
+     - The hold stage, now the hold and slew stage, reads every pin's slew on the extracted wires at the worse of SS and FF
+       and mends each net with a pin within 5% of its limit, by a larger driver or a split of the farther loads, routes
+       only the changed nets, writes its database, and then extracts again and reports what is left (specification,
+       timing margins).
+     - make-8 (runs record): the net was split, and sign-off's slew check at SS, TT and FF
 
 Release 1.2 ECO review
 ----------------------

@@ -760,10 +760,11 @@ port path 4.8 ps higher than sign-off. Setup at SS read the same in both on both
   within 5% of its limit: its driver takes the smallest larger size of the same flavour that brings the net and the
   driver's inputs under that goal without taking the driver's output under the hold goal or the setup floor above (or
   below what it had), and where no size does, the loads farther from the driver than the median take a BUFx4f. Only the
-  new and resized cells move, and only their nets are routed again. The stage then extracts its own wires and looks
-  again, and mends once more if it must; what a second round leaves is written to ``reports/hold_fix.txt`` for sign-off
-  to judge. With no such input and no such net the stage changes nothing. The four sessions then judge the final
-  database on its own extraction.
+  new and resized cells move, and only their nets are routed again. The stage writes its database first and then
+  extracts its own wires, because extraction drops the router's patches (a database written after it broke the GDS's
+  V1 enclosure and M2 and M3 spacing about 34,500 times on make-8), so it mends in one round and only reports the slew
+  that is left, in ``reports/hold_fix.txt``, for sign-off to judge. With no such input and no such net the stage
+  changes nothing. The four sessions then judge the final database on its own extraction.
 - Our own check in ``make signoff`` holds sign-off's worst setup at SS and worst hold at FF in both modes to the margins.
 
 Note that in the ``shift`` sessions OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so the

@@ -2,8 +2,8 @@ set ::clock_tree_built 1
 # The hold and slew stage, on the routed and swapped database. Delay cells go at the register inputs that the swap
 # stage's one-corner sessions leave under the hold margin at FF, and drivers are sized up (or their farther loads
 # split off) where a pin's slew on the extracted wires is within 5% of its limit at SS or FF. Only the nets that
-# these cells change are routed again, and the stage extracts its own wires and checks slew once more, up to two
-# rounds of mending. The swap stage mends hold by flavour alone, and on make-6 its margin round found nothing more to
+# these cells change are routed again, and the stage then extracts its own wires and reports the slew that is left.
+# The swap stage mends hold by flavour alone, and on make-6 its margin round found nothing more to
 # swap at two endpoints 0.94 ps short. The ECO stage repairs slew on estimates before its route, and in builds of
 # commit 8f31450 the routed wires left 11 pins up to 325.6 ps at FF in sign-off, over the 320 ps limit.
 set stage_input $::env(FLOW_OUT)/5_4_swap.odb
@@ -44,7 +44,7 @@ puts "hold: [dict size $endpoints] endpoints under the margin of $hold_margin ps
 set hold_goal [expr {$hold_margin + 3.0}]
 set setup_floor [expr {$setup_margin + 10.0}]
 
-# SLEW, FIRST ROUND
+# SLEW
 # Before the delay cells, so that their sizes are chosen with the mended drivers' timing.
 proc corner_misses {} {
   set misses [slew_misses]
@@ -185,40 +185,34 @@ proc place_and_route {movable changed round} {
   puts "round $round: [llength $movable] cells placed, their nets routed, no router violation"
 }
 
-# SLEW, LATER ROUNDS
-# After each route the stage extracts its own wires and looks again. A second round mends what the first left or
-# what its split nets carry; after it, what is left over the goal is only reported, with its figures, for sign-off
-# to judge.
-set rounds 0
-set extracted 0
+# WRITE, THEN EXTRACT
+# The database is written before the stage extracts its own wires, because extraction drops the router's patches: a
+# database written after it (make-8) broke V1 enclosure and M2 and M3 corner spacing about 34,500 times in the GDS. So the
+# mending is one round, and the extraction after it only reports what is left over the goal, for sign-off to judge.
 set hold_cells [llength $added]
-while {[llength $moved] || [llength $added]} {
-  incr rounds
-  place_and_route [concat $moved $added] $changed $rounds
+set routed 0
+if {[llength $moved] || [llength $added]} {
+  place_and_route [concat $moved $added] $changed 1
+  set routed 1
+}
+write_db $hold_output
+if {$routed} {
   annotate_parasitics $flow_out/hold_fix.spef
-  set extracted 1
-  set added {}
-  set changed {}
-  set moved {}
-  if {$rounds < 2} {
-    set moved [mend_slew [expr {$rounds + 1}]]
-  }
 }
 set left [slew_misses]
 
 set report [open $flow_out/reports/hold_fix.txt w]
 puts $report "hold_endpoints [dict size $endpoints]"
 puts $report "hold_cells $hold_cells"
-puts $report "route_rounds $rounds"
+puts $report "routed [expr {$routed ? "yes" : "no"}]"
 puts $report "slew_mends [llength $slew_actions]"
 foreach action $slew_actions {
   puts $report "slew_mend $action"
 }
-puts $report "slew_judged_on [expr {$extracted ? "this stage's extraction" : "the swap stage's extraction"}]"
+puts $report "slew_judged_on [expr {$routed ? "this stage's extraction" : "the swap stage's extraction"}]"
 puts $report "slew_over_goal [dict size $left]"
 dict for {pin slew} $left {
   puts $report [format "slew_left %s %.1f" $pin $slew]
 }
 close $report
-puts "hold and slew: $hold_cells delay cells, [llength $slew_actions] slew mends, $rounds route rounds"
-write_db $hold_output
+puts "hold and slew: $hold_cells delay cells, [llength $slew_actions] slew mends, [dict size $left] pins left over the goal"
