@@ -9,12 +9,12 @@ carries the panel compensation engine's 256-bit table bus across the die. It is 
 
 ![final layout](runs/layout_final.png)
 
-The picture shows the final database of run make-7 (release 1.1.1, 275 x 207 um), drawn by `make picture` with
+The picture shows the final database of run make-8 (release 1.1.1's RTL and the hold and slew stage, 275 x 207 um), drawn by `make picture` with
 `flow/layout_boxes.tcl` and `flow/layout_picture.py`. SRAMs are dark red, and every standard cell has the colour of its unit:
 entropy decoders and rate buffers in blue, dequantizer and transform in orange, reconstruction in green, reorder and output
 lanes in purple, stream input in teal, table bus in pink and registers in olive. A cell whose instance name gives its unit
-keeps it (19,384 of the 116,474, clock gates among them). Clock-tree buffers take the unit that most of the registers below
-them belong to, and dummy clock loads follow their driver (976 cells). The other 96,112 cells are coloured by a walk over the
+keeps it (19,384 of the 116,475, clock gates among them). Clock-tree buffers take the unit that most of the registers below
+them belong to, and dummy clock loads follow their driver (976 cells). The other 96,113 cells are coloured by a walk over the
 signal nets, outwards from the coloured cells, in which each cell takes the unit that most of its nearest coloured drivers and
 loads carry. Buffers first take only their loads into account, so hold and repair buffers join the registers that they feed.
 Two cells stay grey, the tie cells of the constant slice tags on the pixel outputs (`pix0_slice`, `pix1_slice`), because they
@@ -24,10 +24,22 @@ the pair, and the register file sits in the north-east corner and reaches down i
 lies across the middle of the west half. Engine 1's lies between the two reorder pairs, beside a blue strip of engine 0's
 block buffer (part of the decoder hierarchy), and engine 1's dequantizer extends east towards its line-buffer wall.
 Reconstruction fills the channels between the line-buffer walls and the reorder SRAMs, and the reorder logic sits along the
-south edge, mostly in the corners under the walls. The finish stage's own picture of the GDS of make-7 is
+south edge, mostly in the corners under the walls. The finish stage's own picture of the GDS of make-8 is
 `runs/layout_final_gds.png`.
 
 ## Status
+
+This commit keeps release 1.1.1's RTL and constraints and adds slew mending to the flow's hold stage. Builds of commit
+8f31450 from a clean checkout failed sign-off's slew check at FF in both modes: 11 load pins of one net of 70 loads, up
+to 325.6 ps against Liberty's 320 ps. The ECO stage repairs slew on estimates before its route, and no later stage
+looked at slew. The hold and slew stage now reads every pin's slew on the extracted wires at the worse of SS and FF, and
+mends each net that comes within 5% of its limit by a larger driver or by splitting off its farther loads. On make-8,
+built by `make` from an empty build folder on an Intel Xeon machine with 15 cores, it split that net behind a BUFx4f.
+Its `make signoff` printed `SIGNOFF PASS fonyod_dsc: 28 passed`, with the worst slew 280.1 ps at FF, and every one of
+our own checks passed (runs/runs.rst, "make-8"; check lines in [runs/make8_summary.txt](runs/make8_summary.txt)).
+`signoff run --release` was not run on make-8. In the table below make-8 gives make-7's figures except 116,475 routed
+cells, 16,626.7 um2 of cell area, a core_clk insertion of 322.2 ps and 23,226 SLVT cells; its core_clk port skew per
+corner, its VSS drop and the drop near the rate-buffer pair were not read.
 
 Release 1.1.1 mends a defect of release 1.1 and lays the block out anew. With `CONTROL.ENABLE` at 0 the splitter stopped
 taking stream words while a word held from before waited for rate-buffer or start-queue room; it now takes and discards
@@ -127,6 +139,14 @@ the freeze an RTL change needs a reason from a report, a review or a failing tes
   port path from `scan_in[0]` to chain 0's first register. Release 1.1 keeps 4.1 ps (make-4) and 4.75 ps (make-3) at FF,
   but its rebuild make-6 missed hold by 0.94 ps on two register inputs that flavour swaps could not mend. Release 1.1.1
   adds the hold stage for such inputs; make-7 needed none and keeps 4.5 ps at FF.
+- Slew on the routed wires is mended by the hold and slew stage to 5% under each limit, on the flow's own two-corner
+  session. That session read the worst pin of the mended net at 315.1 ps (make-8, before the mend), where sign-off had
+  read 325.6 ps at FF on builds of commit 8f31450, 3.3% higher, so a net that the session reads just under its goal
+  could still pass the limit in sign-off. The stage mends in one round: it reports what its own extraction leaves over
+  the goal (`reports/hold_fix.txt`) but mends no second time, since the extraction drops the router's patches.
+- make-7 gave the same figures as make-8 at every stage that its record gives from the global route to the swap stage,
+  and its sign-off run passed the slew check; builds of commit 8f31450 failed it on the same net. The version of the sign-off command that judged make-7
+  was not recorded (make-8 was judged by version 1.6d), and the cause of the difference was not found.
 - The core_clk skew outside the offset groups passes its 80 ps bar by 7.1 ps in make-7 (72.9 ps at FF). Release 1.1 passed
   it by 2.0 ps in make-4 and 0.7 ps in make-3, and its rebuild make-6 missed it (83.5 ps).
 - Every offset-group pin of make-7 lies within 15 ps of its plan, with 1.1 ps of room on `recon_loop` and 1.7 ps on
@@ -214,7 +234,7 @@ KLayout and the `signoff` command, which is the project's sign-off. Only the ASA
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make bench`, `make mutants`, `make coverage` | the function checks of `signoff` |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement with scan stitching, detailed placement |
-| `make cts route eco finish` | clock trees with offset groups and scan order, global and detailed routing, the ECO round and threshold-voltage swaps, the hold stage's delay cells, fill and GDS |
+| `make cts route eco finish` | clock trees with offset groups and scan order, global and detailed routing, the ECO round and threshold-voltage swaps, the hold and slew stage's delay cells and slew mends, fill and GDS |
 | `make views` | hand-off views from the final database: netlist, abstract LEF, SPEF, SDC per mode, early and late Liberty per mode at SS, TT and FF, GDS |
 | `make picture` | the layout picture of the final database, each cell in the colour of its unit, into `build/flow/figures/` |
 | `make -j2 view-check` | the abstract and both timing models in a wrapper against the flat routed block, both with the whole SDC, per mode and corner, into `build/view_check/` |
